@@ -1,0 +1,1635 @@
+  // BOOK SETUP
+  function automatic int unsigned middle_price(int series);
+    return 1000 + 16 * series;
+  endfunction
+
+  // Four levels on each side around the series' middle price
+  function automatic void base_book(int series, int unsigned quantity_low = 20, int unsigned quantity_high = 200);
+    int unsigned middle;
+    middle = middle_price(series);
+    for (int level = 0; level < 4; level++) begin
+      north.price[pair_of(series, 1) * 4 + level] = middle + 1 + level;
+      north.quantity[pair_of(series, 1) * 4 + level] = random.range(quantity_low, quantity_high);
+      north.price[pair_of(series, 0) * 4 + level] = middle - 1 - level;
+      north.quantity[pair_of(series, 0) * 4 + level] = random.range(quantity_low, quantity_high);
+    end
+  endfunction
+
+  function automatic longint north_best_price(int pair);
+    for (int level = 0; level < 4; level++) begin
+      if (north.quantity[pair * 4 + level] != 0) begin
+        return longint'(north.price[pair * 4 + level]);
+      end
+    end
+    return -1;
+  endfunction
+
+  // An entry of legs_low..legs_high legs on distinct series, with its limit margin ticks from the north's price
+  function automatic strategy_word_t random_entry(int first_series, int last_series, int legs_low, int legs_high,
+                                                  int margin_low, int margin_high, int quantity_high,
+                                                  int ratio_high = 3);
+    strategy_word_t word;
+    int legs;
+    int chosen [$];
+    int positions [4];
+    longint implied;
+    bit priced;
+    bit sell;
+    int ratios [4];
+    legs = random.range(legs_low, legs_high);
+    if (legs > last_series - first_series + 1) begin
+      legs = last_series - first_series + 1;
+    end
+    while (chosen.size() < legs) begin
+      int series = random.range(first_series, last_series);
+      bit fresh = 1;
+      foreach (chosen[i]) begin
+        if (chosen[i] == series) begin
+          fresh = 0;
+        end
+      end
+      if (fresh) begin
+        chosen.push_back(series);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      positions[k] = k;
+    end
+    for (int k = 3; k > 0; k--) begin
+      int other = random.below(k + 1);
+      int keep = positions[k];
+      positions[k] = positions[other];
+      positions[other] = keep;
+    end
+    sell = random.chance(50);
+    implied = 0;
+    priced = 1;
+    word = entry_word(sell, random.range(1, quantity_high), 0);
+    for (int i = 0; i < legs; i++) begin
+      int magnitude = random.chance(90) ? random.range(1, ratio_high) : random.range(1, 15);
+      int ratio = random.chance(50) ? magnitude : -magnitude;
+      longint price = north_best_price(pair_of(chosen[i], (ratio > 0) ? 1 : 0));
+      if (price < 0) begin
+        priced = 0;
+      end
+      implied += longint'(ratio) * price;
+      word = with_leg(word, positions[i], sell ? -ratio : ratio, chosen[i]);
+    end
+    if (!priced) begin
+      implied = 0;
+    end
+    implied += random.range(margin_low, margin_high);
+    word.limit = 32'(sell ? -implied : implied);
+    return word;
+  endfunction
+
+  // One change of the north book: a level's quantity, a move of a whole side, or a new best level
+  function automatic void random_update(int first_series, int last_series, int empty_percent = 5);
+    int series;
+    int side;
+    int pair;
+    int kind;
+    int unsigned middle;
+    series = random.range(first_series, last_series);
+    side = random.below(2);
+    pair = pair_of(series, side);
+    middle = middle_price(series);
+    kind = random.below(100);
+    if (kind < 70) begin
+      int level = random.below(4);
+      int unsigned quantity = random.chance(empty_percent) ? 0 : random.range(1, 300);
+      if (north.quantity[pair * 4 + level] == 0 && north.price[pair * 4 + level] == 0) begin
+        north.price[pair * 4 + level] = side ? middle + 1 + level : middle - 1 - level;
+      end
+      north.set_level(series, side, level, north.price[pair * 4 + level], quantity);
+    end else begin
+      int unsigned prices [4];
+      int unsigned quantities [4];
+      int unsigned best;
+      int move = random.chance(50) ? 1 : -1;
+      best = north.price[pair * 4];
+      if (best == 0) begin
+        best = side ? middle + 1 : middle - 1;
+      end
+      if (side == 1) begin
+        best = best + move;
+        if (best < middle - 6 || best > middle + 10) begin
+          best = middle + 1;
+        end
+      end else begin
+        best = best + move;
+        if (best > middle + 6 || best < middle - 10) begin
+          best = middle - 1;
+        end
+      end
+      for (int level = 0; level < 4; level++) begin
+        prices[level] = side ? best + level : best - level;
+        quantities[level] = random.range(1, 300);
+      end
+      north.set_pair(series, side, prices, quantities);
+    end
+  endfunction
+
+  function automatic longint taken_at(leg_word_t word);
+    for (int i = leg_log.size() - 1; i >= 0; i--) begin
+      if (leg_log[i].word == word) begin
+        return leg_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic set_control(logic [31:0] value);
+    write_register(ADDRESS_CONTROL, value);
+  endtask
+
+  task automatic counter_delta_start(output longint values [COUNTERS]);
+    read_counters(values);
+  endtask
+
+  task automatic expect_counter_rise(longint baseline [COUNTERS], int index, string reason);
+    longint now_value;
+    read_counter(index, now_value);
+    if (now_value <= baseline[index]) begin
+      fail($sformatf("%s: %s did not rise (%0d)", reason, counter_name(index), now_value));
+    end else begin
+      $display("cycle %0d %s: %s rose by %0d", cycle, reason, counter_name(index), now_value - baseline[index]);
+    end
+  endtask
+
+  task automatic enter_and_wait(strategy_word_t word, output int slot);
+    send_strategy(word);
+    wait_answer(word.order_id);
+    slot = (answer_kind.exists(word.order_id) && answer_kind[word.order_id] == REPORT_ENTRY_ACK)
+           ? answer_slot[word.order_id] : -1;
+  endtask
+
+  // Cancels a strategy if it still rests
+  task automatic remove_if_resting(int unsigned order_id);
+    int slot;
+    if (!answer_kind.exists(order_id) || answer_slot[order_id] < 0) begin
+      return;
+    end
+    for (int s = 0; s < 256; s++) begin
+      if (reference.slots[s] != null && reference.slots[s].order_id == order_id) begin
+        send_strategy(cancel_word(s, order_id));
+        wait_idle();
+        return;
+      end
+    end
+  endtask
+
+  task automatic cancel_everything();
+    for (int s = 0; s < 256; s++) begin
+      if (reference.slots[s] != null) begin
+        send_strategy(cancel_word(s, reference.slots[s].order_id));
+      end
+    end
+    wait_idle(150, 40000);
+  endtask
+
+  // Cycles from an update's handshake to the grant of a one-leg strategy that it makes marketable
+  task automatic measure_grant_delay(int series, output int delay);
+    strategy_word_t word;
+    leg_word_t trigger;
+    longint due;
+    north.set_level(series, 1, 0, 100, 10);
+    wait_idle();
+    word = with_leg(entry_word(0, 2, 95), 0, 1, series);
+    send_strategy(word);
+    wait_idle();
+    due = schedule(4);
+    north.set_level(series, 1, 0, 95, 10, 1, due);
+    trigger = north.outbox[north.outbox.size() - 1];
+    wait_idle();
+    delay = -1;
+    if (!first_fill_stamp.exists(word.order_id)) begin
+      fail("grant delay: the strategy did not fill");
+    end else if (taken_at(trigger) != due) begin
+      fail($sformatf("grant delay: the update was taken at %0d, not %0d", taken_at(trigger), due));
+    end else begin
+      delay = int'(grant_of(first_fill_stamp[word.order_id]) - due);
+      $display("cycle %0d: update to grant %0d cycles", cycle, delay);
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint baseline;
+    longint after;
+    longint first_update;
+    longint sample_end;
+    longint mark;
+    longint evaluation_cycles;
+    longint rate;
+    int latency_max;
+    bit phase_done;
+    watchdog_cycles = 60000;
+    leg_log_on = 1;
+    north.delay = 12;
+    for (int series = 0; series < 64; series++) begin
+      base_book(series);
+    end
+    north.sync(0);
+    wait_idle();
+
+    // resting strategies that fit the lanes and do not fill, on series 0 to 55
+    for (int i = 0; i < 224; i++) begin
+      send_strategy(random_entry(0, 55, 1, lanes, -6000, -4000, 50));
+    end
+    wait_idle();
+
+    // sustained updates
+    read_counter(EVALUATIONS, baseline);
+    wait_cycles(30);
+    mark = leg_handshakes;
+    phase_done = 0;
+    fork
+      begin
+        while (!phase_done) begin
+          @(posedge clk);
+          if (north.outbox.size() < 2 && random.chance(35)) begin
+            random_update(0, 55, 2);
+          end
+        end
+      end
+      begin
+        wait (leg_handshakes > mark);
+        first_update = leg_last_cycle;
+        wait_cycles(4000);
+        read_counter(EVALUATIONS, after);
+        sample_end = last_read_accept + read_sample_delay;
+        phase_done = 1;
+      end
+    join
+    evaluation_cycles = sample_end - first_update - 12;
+    rate = ((after - baseline) * 1000) / evaluation_cycles;
+    $display("cycle %0d: %0d evaluations in %0d cycles of updates (%0d updates taken)", cycle, after - baseline,
+             evaluation_cycles, leg_handshakes - mark);
+    $display("FIGURE evals_per_kcycle %0d", rate);
+    if (rate < 950) begin
+      fail($sformatf("evaluations per 1,000 cycles %0d, below 950", rate));
+    end
+    if (fill_reports_received != 0) begin
+      fail("a workload strategy filled");
+    end
+    drain_and_check("workload updates");
+
+    // latency, one marketable strategy at a time on series 56 to 63
+    latency_max = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      strategy_word_t word;
+      leg_word_t trigger;
+      longint due;
+      longint grant;
+      int legs;
+      int first;
+      int unsigned trigger_price;
+      longint implied;
+      legs = 1 + trial % 4;
+      first = 56 + trial;
+      word = entry_word(trial % 2, 2, 0);
+      implied = 0;
+      for (int k = 0; k < legs; k++) begin
+        int series = 56 + (trial + k) % 8;
+        int ratio = (k % 2 == 0) ? 1 : -1;
+        implied += longint'(ratio) * north_best_price(pair_of(series, (ratio > 0) ? 1 : 0));
+        word = with_leg(word, (k + trial) % 4, (trial % 2 == 1) ? -ratio : ratio, series);
+      end
+      implied -= 1;
+      word.limit = 32'((trial % 2 == 1) ? -implied : implied);
+      send_strategy(word);
+      wait_idle();
+      // align the update's handshake to either clk phase of axi_clk
+      @(posedge clk);
+      if (axi_clk != trial % 2) begin
+        @(posedge clk);
+      end
+      due = schedule(4);
+      trigger_price = north.price[pair_of(first, 1) * 4] - 1;
+      north.set_level(first, 1, 0, trigger_price, north.quantity[pair_of(first, 1) * 4], 1, due);
+      trigger = north.outbox[north.outbox.size() - 1];
+      wait_idle();
+      if (!first_fill_stamp.exists(word.order_id)) begin
+        fail($sformatf("latency trial %0d: the strategy did not fill", trial));
+        continue;
+      end
+      if (taken_at(trigger) != due) begin
+        fail($sformatf("latency trial %0d: the update was taken at %0d, not %0d", trial, taken_at(trigger), due));
+        continue;
+      end
+      grant = grant_of(first_fill_stamp[word.order_id]);
+      $display("cycle %0d: latency trial %0d, %0d legs: handshake %0d, grant %0d, %0d cycles", cycle, trial, legs,
+               due, grant, grant - due);
+      if (grant - due > latency_max) begin
+        latency_max = int'(grant - due);
+      end
+      if (grant - due > 14) begin
+        fail($sformatf("latency trial %0d: %0d cycles from the update to the grant, over 14", trial, grant - due));
+      end else if (legs <= lanes && grant - due != 12) begin
+        fail($sformatf("latency trial %0d: grant %0d cycles after the update, the pipeline table gives 12", trial,
+                       grant - due));
+      end
+    end
+    $display("FIGURE grant_latency_cycles %0d", latency_max);
+    drain_and_check("workload latency");
+  endtask
+
+  // R1, C3, C4, C5 AND R5
+  task automatic test_lock_races();
+    int grant_delay;
+    longint baseline [COUNTERS];
+    watchdog_cycles = 80000;
+    leg_log_on = 1;
+    north.delay = 10;
+    north.sync(0);
+    wait_idle();
+    measure_grant_delay(12, grant_delay);
+    if (grant_delay < 0) begin
+      return;
+    end
+
+    // R1: an update on the candidate's other leg from four cycles before to one after the grant
+    for (int offset = -4; offset <= 1; offset++) begin
+      strategy_word_t word;
+      leg_word_t late;
+      longint due;
+      int a = 2 * (offset + 4);
+      int b = a + 1;
+      north.set_level(a, 1, 0, 100, 10);
+      north.set_level(b, 0, 0, 50, 10);
+      north.set_level(b, 0, 1, 49, 10);
+      wait_idle();
+      word = with_leg(with_leg(entry_word(0, 8, 45), 0, 1, a), 1, -1, b);
+      send_strategy(word);
+      wait_idle();
+      due = schedule(4);
+      north.set_level(a, 1, 0, 95, 10, 1, due);
+      north.set_level(b, 0, 0, 50, 3, 1, due + grant_delay + offset);
+      late = north.outbox[north.outbox.size() - 1];
+      wait_idle();
+      if (taken_at(late) != due + grant_delay + offset) begin
+        fail($sformatf("R1 offset %0d: the late update was taken at %0d, not %0d", offset, taken_at(late),
+                       due + grant_delay + offset));
+      end
+      if (!first_fill_stamp.exists(word.order_id)) begin
+        fail($sformatf("R1 offset %0d: the strategy did not fill", offset));
+      end else begin
+        $display("cycle %0d: R1 offset %0d filled %0d first (grant %0d, expected grant %0d)", cycle, offset,
+                 first_fill_quantity[word.order_id], grant_of(first_fill_stamp[word.order_id]), due + grant_delay);
+        if (offset == -4 && first_fill_quantity[word.order_id] != 3) begin
+          fail("R1 offset -4: the fill did not see the update decided before the grant");
+        end
+        if (offset == 1 && (first_fill_quantity[word.order_id] != 8
+                            || grant_of(first_fill_stamp[word.order_id]) != due + grant_delay)) begin
+          fail("R1 offset +1: the grant did not take place before the update");
+        end
+      end
+      remove_if_resting(word.order_id);
+    end
+    drain_and_check("R1");
+
+    // C4: a shift of four levels sent with a pause after its first word
+    begin
+      strategy_word_t word;
+      leg_word_t final_word;
+      longint due;
+      int unsigned prices [4];
+      int unsigned quantities [4];
+      for (int level = 0; level < 4; level++) begin
+        north.set_level(13, 1, level, 105 + level, 10, level == 3);
+      end
+      wait_idle();
+      word = with_leg(entry_word(0, 5, 100), 2, 1, 13);
+      send_strategy(word);
+      wait_idle();
+      counter_delta_start(baseline);
+      due = schedule(4);
+      north.price[pair_of(13, 1) * 4] = 100;
+      north.quantity[pair_of(13, 1) * 4] = 4;
+      north.send(13, 1, 0, 0, due);
+      for (int level = 1; level < 4; level++) begin
+        north.price[pair_of(13, 1) * 4 + level] = 104 + level;
+        north.quantity[pair_of(13, 1) * 4 + level] = 10;
+        north.send(13, 1, level, level == 3, due + 40);
+      end
+      final_word = north.outbox[north.outbox.size() - 1];
+      wait_idle();
+      expect_counter_rise(baseline, REFUSED_SHIFTING, "C4");
+      if (!first_fill_stamp.exists(word.order_id)) begin
+        fail("C4: the strategy did not fill after the shift");
+      end else if (grant_of(first_fill_stamp[word.order_id]) <= taken_at(final_word)) begin
+        fail($sformatf("C4: granted at %0d, before the last word of the shift (%0d) was decided",
+                       grant_of(first_fill_stamp[word.order_id]), taken_at(final_word)));
+      end else if (first_fill_quantity[word.order_id] != 4) begin
+        fail($sformatf("C4: filled %0d, expected 4", first_fill_quantity[word.order_id]));
+      end
+      remove_if_resting(word.order_id);
+      drain_and_check("C4");
+    end
+
+    // C3 and C5: ten strategies spin on a locked leg while two walks need the remaining-quantity buffer
+    begin
+      strategy_word_t word;
+      int unsigned orders [$];
+      for (int level = 0; level < 4; level++) begin
+        north.set_level(14, 1, level, 200 + level, 10, level == 3);
+        north.set_level(15, 1, level, 300 + level, 10, level == 3);
+      end
+      wait_idle();
+      set_control(32'd1);
+      word = with_leg(entry_word(0, 35, 203), 0, 1, 14);
+      send_strategy(word);
+      orders.push_back(word.order_id);
+      word = with_leg(entry_word(0, 35, 303), 1, 1, 15);
+      send_strategy(word);
+      orders.push_back(word.order_id);
+      for (int i = 0; i < 10; i++) begin
+        word = with_leg(entry_word(i % 2, 3, (i % 2 == 1) ? -200 : 200), i % 4, (i % 2 == 1) ? -1 : 1, 14);
+        send_strategy(word);
+        orders.push_back(word.order_id);
+      end
+      wait_idle();
+      counter_delta_start(baseline);
+      set_control(32'd0);
+      wait_idle();
+      expect_counter_rise(baseline, REFUSED_LOCKED, "C5");
+      foreach (orders[i]) begin
+        remove_if_resting(orders[i]);
+      end
+      drain_and_check("C3 C5");
+    end
+
+    // R5: back-to-back updates on mixed-side strategies with a walk in progress
+    begin
+      strategy_word_t walker;
+      longint due;
+      for (int series = 20; series < 40; series++) begin
+        base_book(series);
+        north.send_pair(pair_of(series, 0));
+        north.send_pair(pair_of(series, 1));
+      end
+      for (int level = 0; level < 4; level++) begin
+        north.set_level(36, 1, level, 500 + level, 3, level == 3);
+        north.set_level(37, 0, level, 400 - level, 4, level == 3);
+        north.set_level(38, 1, level, 600 + level, 10, level == 3);
+        north.set_level(39, 0, level, 300 - level, 6, level == 3);
+      end
+      north.set_level(36, 1, 0, 520, 3);
+      wait_idle();
+      for (int i = 0; i < 40; i++) begin
+        send_strategy(random_entry(20, 35, 2, 2, -5000, -4000, 20));
+      end
+      walker = entry_word(0, 1000, 5000);
+      walker = with_leg(walker, 0, 1, 36);
+      walker = with_leg(walker, 1, -1, 37);
+      walker = with_leg(walker, 2, 2, 38);
+      walker = with_leg(walker, 3, -1, 39);
+      walker.limit = 32'(500 - 400 + 2 * 603 - 297 + 10);
+      send_strategy(walker);
+      wait_idle();
+      counter_delta_start(baseline);
+      due = schedule(4);
+      north.set_level(36, 1, 0, 500, 3, 1, due);
+      for (int i = 0; i < 200; i++) begin
+        if (i == 30 || i == 90) begin
+          north.set_level(37, 0, 3, 397, 9, 1, due + 1);
+        end else begin
+          random_update(20, 35, 5);
+          north.outbox_due[north.outbox_due.size() - 1] = due + 1;
+        end
+      end
+      wait_idle(150, 20000);
+      if (!first_fill_stamp.exists(walker.order_id)) begin
+        fail("R5: the walking strategy did not fill");
+      end else begin
+        $display("cycle %0d: R5 walk filled %0d in %0d reports", cycle, filled_total[walker.order_id],
+                 fill_reports_of[walker.order_id]);
+      end
+      remove_if_resting(walker.order_id);
+      drain_and_check("R5");
+    end
+  endtask
+
+  // R2, R3, R4, C1 AND OVERWRITES
+  task automatic test_walk_cases();
+    int grant_delay;
+    longint baseline [COUNTERS];
+    watchdog_cycles = 80000;
+    leg_log_on = 1;
+    north.delay = 10;
+    north.sync(0);
+    wait_idle();
+
+    // R2: leftovers below the ratio
+    begin
+      strategy_word_t word;
+      north.set_level(1, 1, 0, 100, 10);
+      north.set_level(2, 1, 0, 50, 14);
+      north.set_level(2, 1, 1, 51, 9);
+      wait_idle();
+      word = with_leg(with_leg(entry_word(0, 100, 253), 3, 1, 1), 1, 3, 2);
+      send_strategy(word);
+      wait_idle();
+      if (!fill_reports_of.exists(word.order_id) || fill_reports_of[word.order_id] != 2
+          || first_fill_quantity[word.order_id] != 4 || filled_total[word.order_id] != 7) begin
+        fail("R2: expected fills of 4 and 3");
+      end
+      remove_if_resting(word.order_id);
+    end
+
+    // R2: a first step of size 0
+    begin
+      strategy_word_t word;
+      north.set_level(3, 1, 0, 100, 1);
+      north.set_level(3, 1, 1, 101, 10);
+      wait_idle();
+      word = with_leg(entry_word(1, 3, -202), 0, -2, 3);
+      send_strategy(word);
+      wait_idle();
+      if (!fill_reports_of.exists(word.order_id) || fill_reports_of[word.order_id] != 1
+          || first_fill_quantity[word.order_id] != 3) begin
+        fail("R2: expected one fill of 3 after a step of size 0");
+      end
+    end
+
+    // R2: the walk stops where a moved leg takes the implied price over the limit
+    begin
+      strategy_word_t word;
+      north.set_level(7, 1, 0, 100, 5);
+      north.set_level(7, 1, 1, 101, 50);
+      north.set_level(8, 0, 0, 50, 50);
+      wait_idle();
+      word = with_leg(with_leg(entry_word(0, 20, 50), 0, 1, 7), 2, -1, 8);
+      send_strategy(word);
+      wait_idle();
+      if (!filled_total.exists(word.order_id) || filled_total[word.order_id] != 5) begin
+        fail("R2: the walk did not stop where the next level's price passes the limit");
+      end
+      remove_if_resting(word.order_id);
+    end
+
+    // R2: steps of size 0 move a leg to a level whose price passes the limit, so nothing fills
+    begin
+      strategy_word_t word;
+      north.set_level(12, 0, 0, 1062, 1);
+      north.set_level(12, 0, 1, 1061, 5);
+      north.set_level(12, 0, 2, 1060, 24);
+      north.set_level(13, 1, 0, 1000, 100);
+      wait_idle();
+      word = with_leg(with_leg(entry_word(0, 20, -6427), 1, -7, 12), 3, 1, 13);
+      send_strategy(word);
+      wait_idle();
+      if (filled_total.exists(word.order_id)) begin
+        fail("R2: a walk filled at a level whose price passes the limit after steps of size 0");
+      end
+      remove_if_resting(word.order_id);
+    end
+
+    // R2: the same after a first move, with three legs selling at the bid
+    begin
+      strategy_word_t word;
+      int unsigned prices [4];
+      int unsigned quantities [4];
+      prices = '{1002, 1001, 1000, 999};
+      quantities = '{28, 142, 70, 216};
+      north.set_pair(9, 0, prices, quantities);
+      prices = '{1239, 1238, 1237, 1236};
+      quantities = '{142, 267, 205, 181};
+      north.set_pair(10, 0, prices, quantities);
+      prices = '{1206, 1205, 1204, 1203};
+      quantities = '{236, 0, 221, 255};
+      north.set_pair(11, 0, prices, quantities);
+      wait_idle();
+      for (int round = 0; round < 3; round++) begin
+        strategy_word_t other;
+        // rounds 1 and 2 add a strategy on one of the pairs: picked first, or refused as locked during the walk
+        if (round < 2) begin
+          set_control(32'd1);
+        end
+        word = with_leg(with_leg(with_leg(entry_word(0, 36, -16433), 0, -3, 9), 1, -5, 10), 2, -6, 11);
+        send_strategy(word);
+        if (round > 0) begin
+          other = with_leg(entry_word(0, 1, -1000), 3, -1, 10);
+          send_strategy(other);
+        end
+        wait_idle();
+        if (round < 2) begin
+          set_control(32'd0);
+        end
+        wait_idle();
+        if (!filled_total.exists(word.order_id) || filled_total[word.order_id] != 28
+            || fill_reports_of[word.order_id] != 2) begin
+          fail($sformatf("R2: a walk of three legs did not stop where its second move passes the limit (round %0d)",
+                         round));
+        end
+        remove_if_resting(word.order_id);
+        if (round > 0) begin
+          remove_if_resting(other.order_id);
+        end
+        prices = '{1002, 1001, 1000, 999};
+        quantities = '{28, 142, 70, 216};
+        north.set_pair(9, 0, prices, quantities);
+        prices = '{1239, 1238, 1237, 1236};
+        quantities = '{142, 267, 205, 181};
+        north.set_pair(10, 0, prices, quantities);
+        prices = '{1206, 1205, 1204, 1203};
+        quantities = '{236, 0, 221, 255};
+        north.set_pair(11, 0, prices, quantities);
+        wait_idle();
+      end
+    end
+
+    // R2: two legs on one series and side
+    begin
+      strategy_word_t word;
+      int slot;
+      word = with_leg(with_leg(entry_word(0, 5, 0), 0, 1, 4), 1, 2, 4);
+      enter_and_wait(word, slot);
+      word = with_leg(with_leg(entry_word(1, 5, 0), 0, -1, 4), 3, -3, 4);
+      enter_and_wait(word, slot);
+      word = with_leg(with_leg(entry_word(0, 5, -100000), 0, 1, 4), 1, -1, 4);
+      enter_and_wait(word, slot);
+      if (slot < 0) begin
+        fail("R2: legs on both sides of one series were refused");
+      end
+      remove_if_resting(word.order_id);
+      drain_and_check("R2");
+    end
+
+    // R3: a marketable entry with no update
+    begin
+      strategy_word_t word;
+      north.set_level(5, 0, 0, 700, 50);
+      wait_idle();
+      word = with_leg(entry_word(1, 7, 690), 2, 1, 5);
+      send_strategy(word);
+      wait_idle();
+      if (!filled_total.exists(word.order_id) || filled_total[word.order_id] != 7) begin
+        fail("R3: a marketable entry did not fill without an update");
+      end
+    end
+
+    // R3: an update on the entry's series in each cycle of its read-modify-write
+    for (int offset = 0; offset <= 12; offset++) begin
+      strategy_word_t word;
+      longint due;
+      int series = 40 + offset;
+      north.set_level(series, 1, 0, 100, 10);
+      wait_idle();
+      word = with_leg(with_leg(entry_word(0, 2, 99 - 80), 0, 1, series), 1, -1, 6);
+      north.set_level(6, 0, 0, 80, 1000);
+      wait_idle();
+      due = schedule(4);
+      send_strategy(word, due);
+      north.set_level(series, 1, 0, 99, 10, 1, due + offset);
+      wait_idle();
+      if (!filled_total.exists(word.order_id) || filled_total[word.order_id] != 2) begin
+        fail($sformatf("R3: an update %0d cycles after the entry left it unfilled", offset));
+      end
+    end
+    drain_and_check("R3");
+
+    // R4: an update with the count from before our fill is dropped, the current one applied
+    begin
+      strategy_word_t first;
+      strategy_word_t second;
+      longint dropped;
+      north.set_level(53, 1, 0, 100, 10);
+      wait_idle();
+      north.hold = 1;
+      first = with_leg(entry_word(0, 6, 100), 0, 1, 53);
+      send_strategy(first);
+      wait_idle();
+      counter_delta_start(baseline);
+      north.set_level(53, 1, 0, 100, 13);
+      wait_idle();
+      read_counter(UPD_DROPPED, dropped);
+      if (dropped != baseline[UPD_DROPPED] + 1) begin
+        fail($sformatf("R4: UPD_DROPPED rose by %0d, expected 1", dropped - baseline[UPD_DROPPED]));
+      end
+      second = with_leg(entry_word(0, 13, 100), 0, 1, 53);
+      send_strategy(second);
+      wait_idle();
+      if (!filled_total.exists(second.order_id) || filled_total[second.order_id] != 4) begin
+        fail("R4: the second strategy did not fill exactly the 4 lots left by the first");
+      end
+      north.hold = 0;
+      wait_idle();
+      if (!filled_total.exists(second.order_id) || filled_total[second.order_id] != 7) begin
+        fail("R4: the current resend did not restore the 3 lots the north book still had");
+      end
+      remove_if_resting(second.order_id);
+      drain_and_check("R4");
+    end
+
+    // C1: an update held during a walk with the old count, then the resend of all four levels
+    begin
+      strategy_word_t word;
+      strategy_word_t probe;
+      longint due;
+      for (int level = 0; level < 4; level++) begin
+        north.set_level(54, 1, level, (level == 0) ? 104 : 100 + level, 5, level == 3);
+      end
+      wait_idle();
+      measure_grant_delay(55, grant_delay);
+      word = with_leg(entry_word(0, 18, 103), 1, 1, 54);
+      send_strategy(word);
+      wait_idle();
+      due = schedule(4);
+      north.set_level(54, 1, 0, 100, 5, 1, due);
+      north.set_level(54, 1, 3, 103, 50, 1, due + grant_delay + 2);
+      wait_idle();
+      if (!filled_total.exists(word.order_id) || filled_total[word.order_id] != 18
+          || fill_reports_of[word.order_id] != 4) begin
+        fail("C1: expected a walk of four steps filling 18");
+      end
+      probe = with_leg(entry_word(0, 100, 103), 0, 1, 54);
+      send_strategy(probe);
+      wait_idle();
+      if (!filled_total.exists(probe.order_id) || filled_total[probe.order_id] != 47) begin
+        fail("C1: the probe did not fill the 47 lots of the resent level 3");
+      end
+      remove_if_resting(probe.order_id);
+      drain_and_check("C1");
+    end
+
+    // a level rewritten with a smaller word
+    begin
+      strategy_word_t word;
+      north.set_level(56, 0, 0, 32'h0000_0FFF, 32'h0000_00FF);
+      wait_idle();
+      north.set_level(56, 0, 0, 32'h0000_0F00, 32'h0000_0010);
+      wait_idle();
+      word = with_leg(entry_word(0, 100, -3840), 0, -1, 56);
+      send_strategy(word);
+      wait_idle();
+      if (!filled_total.exists(word.order_id) || filled_total[word.order_id] != 16) begin
+        fail("a rewritten level did not read back as its last word");
+      end
+      remove_if_resting(word.order_id);
+    end
+
+    // a sync word in the synced state zeroes the counts again
+    begin
+      strategy_word_t word;
+      wait_idle();
+      north.zero_counts();
+      north.sync(0);
+      wait_idle();
+      north.set_level(57, 1, 0, 100, 10);
+      wait_idle();
+      word = with_leg(entry_word(0, 1, 100), 0, 1, 57);
+      send_strategy(word);
+      wait_idle();
+      if (!filled_total.exists(word.order_id)) begin
+        fail("a strategy did not fill after a second sync");
+      end
+      drain_and_check("sync again");
+    end
+  endtask
+
+  // R6, R8, FULL BOOK AND SLOT REUSE
+  task automatic test_slot_races();
+    int grant_delay;
+    int slot;
+    int unsigned full_orders [256];
+    int unsigned slot17_order;
+    watchdog_cycles = 80000;
+    leg_log_on = 1;
+    north.delay = 10;
+    north.sync(0);
+    wait_idle();
+    measure_grant_delay(63, grant_delay);
+    if (grant_delay < 0) begin
+      return;
+    end
+
+    // R6: a cancel from ten cycles before to three after the grant, with a partial and a full fill
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int offset = (sweep == 0) ? -10 : -2; offset <= 3; offset++) begin
+        strategy_word_t word;
+        strategy_word_t follower;
+        int unsigned cancel_order;
+        longint due;
+        int series = (offset + 10) + 14 * sweep;
+        int quantity = (sweep == 0) ? 15 : 5;
+        north.set_level(series, 1, 0, 100, 10);
+        wait_idle();
+        word = with_leg(entry_word(0, quantity, 99), 0, 1, series);
+        enter_and_wait(word, slot);
+        wait_idle();
+        due = schedule(4);
+        north.set_level(series, 1, 0, 99, 10, 1, due);
+        send_strategy(cancel_word(slot, word.order_id), due + grant_delay + offset);
+        follower = with_leg(entry_word(0, 1, 0), 0, 1, 62);
+        send_strategy(follower, due + grant_delay + offset + 1);
+        wait_idle();
+        if (strategy_handshake_cycle[word.order_id] != due + grant_delay + offset) begin
+          fail($sformatf("R6 offset %0d: the cancel was taken at %0d, not %0d", offset,
+                         strategy_handshake_cycle[word.order_id], due + grant_delay + offset));
+        end
+        $display("cycle %0d: R6 quantity %0d offset %0d: filled %0d, cancel answer type %0d reason %0d quantity %0d",
+                 cycle, quantity, offset, filled_total.exists(word.order_id) ? filled_total[word.order_id] : 0,
+                 answer_kind[word.order_id], answer_reason[word.order_id], answer_quantity[word.order_id]);
+        if (offset == -10 && (filled_total.exists(word.order_id) || answer_kind[word.order_id] != REPORT_CANCEL_ACK
+                              || answer_quantity[word.order_id] != quantity)) begin
+          fail("R6: a cancel ten cycles before the grant did not stop the fill");
+        end
+        if (offset >= 1 && (!filled_total.exists(word.order_id)
+                            || grant_of(first_fill_stamp[word.order_id]) != due + grant_delay)) begin
+          fail($sformatf("R6: a cancel %0d cycles after the grant stopped the fill", offset));
+        end
+        if (offset == 1 && quantity == 5 && !(answer_kind[word.order_id] == REPORT_CANCEL_REJECT
+                                              && answer_reason[word.order_id] == REASON_FILLED)) begin
+          fail("R6: a cancel one cycle after the grant was not answered FILLED");
+        end
+        if (answer_slot.exists(follower.order_id) && answer_cycle[follower.order_id] < answer_cycle[word.order_id]) begin
+          fail("R6: the entry behind a waiting cancel was answered first");
+        end
+        remove_if_resting(follower.order_id);
+      end
+    end
+    drain_and_check("R6");
+
+    // full book
+    north.set_level(60, 1, 0, 100, 10);
+    for (int series = 20; series < 60; series++) begin
+      base_book(series);
+      north.send_pair(pair_of(series, 0));
+      north.send_pair(pair_of(series, 1));
+    end
+    wait_idle();
+    for (int i = 0; i < 256; i++) begin
+      strategy_word_t word;
+      if (i == 17) begin
+        word = with_leg(entry_word(0, 5, 99), 0, 1, 60);
+        slot17_order = word.order_id;
+      end else begin
+        word = random_entry(20, 59, 1, 2, -5000, -4000, 30);
+      end
+      full_orders[i] = word.order_id;
+      send_strategy(word);
+    end
+    wait_idle(150, 40000);
+    for (int i = 0; i < 256; i++) begin
+      if (!answer_kind.exists(full_orders[i]) || answer_kind[full_orders[i]] != REPORT_ENTRY_ACK
+          || answer_slot[full_orders[i]] != i) begin
+        fail($sformatf("full book: entry %0d did not take slot %0d", i, i));
+        break;
+      end
+    end
+    check_status(1);
+
+    // R8 on the full book: each rejected value, then FULL
+    test_rejections(1);
+
+    // R6: cancel then entry on slot 17 while its old candidate is in flight
+    begin
+      longint due;
+      strategy_word_t newcomer;
+      strategy_word_t later;
+      due = schedule(4);
+      north.set_level(60, 1, 0, 99, 10, 1, due);
+      send_strategy(cancel_word(17, slot17_order), due + 3);
+      newcomer = with_leg(entry_word(0, 3, 0), 0, 1, 61);
+      send_strategy(newcomer, due + 4);
+      wait_idle();
+      if (filled_total.exists(slot17_order)) begin
+        fail("R6: slot 17 filled after its cancel was answered");
+      end
+      later = with_leg(entry_word(0, 3, 0), 0, 1, 61);
+      wait_cycles(400);
+      send_strategy(later);
+      wait_idle();
+      if (!(answer_kind[newcomer.order_id] == REPORT_ENTRY_ACK && answer_slot[newcomer.order_id] == 17)
+          && !(answer_kind[later.order_id] == REPORT_ENTRY_ACK && answer_slot[later.order_id] == 17)) begin
+        fail("R6: slot 17 was not given to a new entry");
+      end
+    end
+
+    // cancel races on the full book
+    begin
+      int victim = 40;
+      int unsigned victim_order = reference.slots[victim].order_id;
+      send_strategy(cancel_word(victim, victim_order + 5000));
+      send_strategy(cancel_word(victim, victim_order));
+      send_strategy(cancel_word(victim, victim_order));
+      wait_idle();
+      if (answer_kind[victim_order] != REPORT_CANCEL_REJECT || answer_reason[victim_order] != REASON_NOT_FOUND) begin
+        fail("a second cancel of one strategy was not answered NOT_FOUND");
+      end
+    end
+
+    // slot reuse takes the lowest free slot
+    begin
+      int freed [3] = '{200, 3, 100};
+      strategy_word_t word;
+      foreach (freed[i]) begin
+        if (reference.slots[freed[i]] != null) begin
+          send_strategy(cancel_word(freed[i], reference.slots[freed[i]].order_id));
+        end
+      end
+      wait_idle();
+      wait_cycles(400);
+      for (int i = 0; i < 4; i++) begin
+        word = random_entry(20, 59, 1, 2, -5000, -4000, 30);
+        send_strategy(word);
+      end
+      wait_idle();
+    end
+    cancel_everything();
+    test_rejections(0);
+    cancel_everything();
+    drain_and_check("slots");
+  endtask
+
+  // R8: every rejected value and the order of the reasons
+  task automatic test_rejections(bit book_full);
+    strategy_word_t word;
+    strategy_word_t good;
+    good = with_leg(with_leg(entry_word(0, 5, -100000), 0, 1, 30), 1, -2, 31);
+    word = good;
+    word.opcode = 2'd0;
+    send_strategy(word);
+    word = good;
+    word.opcode = 2'd3;
+    word.order_id = next_order++;
+    send_strategy(word);
+    for (int k = 0; k < 4; k++) begin
+      word = with_leg(good, k, -16, 40 + k);
+      word.order_id = next_order++;
+      send_strategy(word);
+    end
+    word = good;
+    word.order_id = next_order++;
+    word.limit = 32'h8000_0000;
+    send_strategy(word);
+    word.order_id = next_order++;
+    word.side = 1'b1;
+    send_strategy(word);
+    word = entry_word(0, 5, 0);
+    word.legs[0] = {6'd9, 5'd0};
+    word.legs[2] = {6'd10, 5'd0};
+    send_strategy(word);
+    word = good;
+    word.order_id = next_order++;
+    word.quantity = 16'd0;
+    send_strategy(word);
+    word = with_leg(with_leg(entry_word(0, 5, 0), 0, 1, 33), 3, 4, 33);
+    send_strategy(word);
+    word = with_leg(with_leg(entry_word(1, 5, 0), 1, -1, 34), 2, -3, 34);
+    send_strategy(word);
+
+    // two reasons at once: the earlier one in the table wins
+    word = with_leg(good, 2, -16, 35);
+    word.order_id = next_order++;
+    word.limit = 32'h8000_0000;
+    send_strategy(word);
+    word = entry_word(0, 5, 0);
+    word.limit = 32'h8000_0000;
+    send_strategy(word);
+    word = entry_word(0, 0, 0);
+    send_strategy(word);
+    word = with_leg(with_leg(entry_word(0, 0, 0), 0, 2, 36), 1, 5, 36);
+    send_strategy(word);
+    word = with_leg(good, 3, -16, 37);
+    word.order_id = next_order++;
+    word.opcode = 2'd3;
+    send_strategy(word);
+
+    // values at the edge of each rule, accepted unless the book is full
+    word = with_leg(with_leg(entry_word(0, 65535, -2147483647), 2, 15, 38), 3, -15, 39);
+    send_strategy(word);
+    word = with_leg(entry_word(1, 1, 2147483647), 3, 15, 38);
+    send_strategy(word);
+    word = with_leg(with_leg(entry_word(0, 1, -100000), 2, 1, 38), 3, -1, 38);
+    send_strategy(word);
+    wait_idle();
+    $display("cycle %0d: rejection cases done (book full %0d)", cycle, book_full);
+  endtask
+
+  // C6
+  task automatic test_headroom();
+    longint baseline [COUNTERS];
+    int orders [$];
+    int fills_before_release;
+    watchdog_cycles = 120000;
+    north.delay = 5;
+    north.sync(0);
+    wait_idle();
+    north.set_level(50, 1, 0, 100, 60000);
+    wait_idle();
+    north.hold = 1;
+    counter_delta_start(baseline);
+    for (int i = 0; i < 250; i++) begin
+      strategy_word_t word;
+      word = with_leg(entry_word(i % 2, 1, (i % 2 == 1) ? -100 : 100), i % 4, (i % 2 == 1) ? -1 : 1, 50);
+      send_strategy(word);
+      orders.push_back(word.order_id);
+    end
+    wait_cycles(200);
+    wait_idle(300, 40000);
+    fills_before_release = int'(fill_reports_received);
+    $display("cycle %0d: C6 %0d fills before the north book reflected any", cycle, fills_before_release);
+    if (fills_before_release != 243) begin
+      fail($sformatf("C6: %0d commits before the headroom refusal, expected 243", fills_before_release));
+    end
+    expect_counter_rise(baseline, REFUSED_HEADROOM, "C6");
+    north.hold = 0;
+    wait_idle(200, 60000);
+    foreach (orders[i]) begin
+      if (!filled_total.exists(orders[i])) begin
+        fail($sformatf("C6: order %0d never filled after the north book caught up", orders[i]));
+        break;
+      end
+    end
+    drain_and_check("C6");
+  endtask
+
+  // REPORT BACK-PRESSURE
+  task automatic test_backpressure();
+    longint baseline [COUNTERS];
+    strategy_word_t marketable;
+    int orders [$];
+    watchdog_cycles = 80000;
+    north.delay = 15;
+    for (int series = 0; series < 40; series++) begin
+      base_book(series);
+    end
+    north.sync(0);
+    wait_idle();
+
+    // report queue full: answers pile up, then a grant would need a report
+    marketable = with_leg(entry_word(0, 3, 0), 0, 1, 10);
+    marketable.limit = 32'(north_best_price(pair_of(10, 1)) - 5);
+    send_strategy(marketable);
+    wait_idle();
+    counter_delta_start(baseline);
+    fill_stall_until = cycle + 3000;
+    for (int i = 0; i < 10; i++) begin
+      send_strategy(random_entry(0, 9, 1, 3, -5000, -4000, 20));
+    end
+    wait_cycles(300);
+    north.set_level(10, 1, 0, north.price[pair_of(10, 1) * 4] - 5, 50);
+    wait_cycles(2000);
+    wait_idle(150, 20000);
+    expect_counter_rise(baseline, REFUSED_REPORT_FULL, "report queue full");
+    if (!filled_total.exists(marketable.order_id)) begin
+      fail("the strategy refused for a full report queue never filled");
+    end
+    drain_and_check("report queue");
+
+    // walker queue full: six walks granted back to back while reports cannot leave
+    for (int series = 20; series < 26; series++) begin
+      for (int level = 0; level < 4; level++) begin
+        north.set_level(series, 1, level, 100 + level, 4, level == 3);
+      end
+    end
+    wait_idle();
+    set_control(32'd1);
+    for (int series = 20; series < 26; series++) begin
+      strategy_word_t word;
+      word = with_leg(entry_word(0, 16, 103), series % 4, 1, series);
+      send_strategy(word);
+      orders.push_back(word.order_id);
+    end
+    wait_idle();
+    counter_delta_start(baseline);
+    fill_stall_until = cycle + 400;
+    set_control(32'd0);
+    wait_idle(150, 20000);
+    expect_counter_rise(baseline, REFUSED_WALKER_FULL, "walker queue full");
+    foreach (orders[i]) begin
+      if (!filled_total.exists(orders[i]) || filled_total[orders[i]] != 16) begin
+        fail($sformatf("order %0d did not walk all four levels", orders[i]));
+      end
+    end
+    drain_and_check("walker queue");
+
+    // long and random stalls under traffic
+    north.compact = 1;
+    north.depth_low = 20;
+    north.depth_high = 200;
+    fill_ready_percent = 40;
+    for (int step = 0; step < 3000; step++) begin
+      @(posedge clk);
+      if (step % 1000 == 500) begin
+        fill_stall_until = cycle + 400;
+      end
+      if (north.outbox.size() < 4 && random.chance(25)) begin
+        random_update(0, 39);
+      end
+      if (strategy_outbox.size() < 2 && random.chance(6)) begin
+        send_strategy(random_entry(0, 39, 1, 4, -15, 6, 30));
+      end
+    end
+    fill_ready_percent = 100;
+    wait_idle(150, 30000);
+    cancel_everything();
+    drain_and_check("stalls");
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint first_cycle;
+    longint first_accept;
+    longint values [COUNTERS];
+    strategy_word_t word;
+    watchdog_cycles = 40000;
+    north.sync(0);
+    wait_idle();
+
+    // identity and reset values
+    axi_read(ADDRESS_IDENT, data, response);
+    if (data != (IDENT_VALUE | 32'(lanes)) || response != 2'b00) begin
+      fail($sformatf("IDENT reads 0x%08h/%0d", data, response));
+    end
+    read_register(ADDRESS_CONTROL, data);
+    if (data != 32'd0) begin
+      fail($sformatf("CONTROL reads 0x%08h after reset", data));
+    end
+    check_status(1);
+
+    // CYCLE counts clk cycles
+    read_register(ADDRESS_CYCLE, data);
+    first_cycle = longint'(data);
+    first_accept = last_read_accept;
+    wait_cycles(37);
+    read_register(ADDRESS_CYCLE, data);
+    if (longint'(data) - first_cycle != last_read_accept - first_accept) begin
+      fail($sformatf("CYCLE advanced %0d in %0d cycles", longint'(data) - first_cycle, last_read_accept - first_accept));
+    end
+
+    // unlisted addresses
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] address;
+      case (i)
+        0: address = 12'h00C;
+        1: address = 12'h060;
+        2: address = 12'h064;
+        3: address = 12'h100;
+        4: address = 12'h800;
+        default: address = 12'hFFC;
+      endcase
+      axi_read(address, data, response);
+      if (data != 32'd0 || response != 2'b10) begin
+        fail($sformatf("read of unlisted 0x%03h gave 0x%08h/%0d", address, data, response));
+      end
+      axi_write(address, 32'hFFFF_FFFF, 4'hF, response, i % 3);
+      if (response != 2'b10) begin
+        fail($sformatf("write of unlisted 0x%03h answered %0d", address, response));
+      end
+    end
+
+    // read-only registers refuse writes and keep their values
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] address;
+      case (i)
+        0: address = ADDRESS_IDENT;
+        1: address = ADDRESS_STATUS;
+        2: address = ADDRESS_CYCLE;
+        3: address = counter_address(UPD_APPLIED);
+        default: address = counter_address(FILL_STEPS);
+      endcase
+      axi_write(address, 32'h0000_0000, 4'hF, response, i % 3);
+      if (response != 2'b10) begin
+        fail($sformatf("write of read-only 0x%03h answered %0d", address, response));
+      end
+    end
+    axi_read(ADDRESS_IDENT, data, response);
+    if (data != (IDENT_VALUE | 32'(lanes))) begin
+      fail("IDENT changed after a write");
+    end
+    wait_idle();
+    reference.drain(cycle);
+    read_counters(values);
+    reference.check_counters(values);
+
+    // CONTROL: strobes, the three orders of address and data, unused bits
+    axi_write(ADDRESS_CONTROL, 32'd1, 4'hE, response);
+    read_register(ADDRESS_CONTROL, data);
+    if (response != 2'b00 || data != 32'd0) begin
+      fail($sformatf("CONTROL write without wstrb[0] answered %0d and left 0x%08h", response, data));
+    end
+    for (int order = 0; order < 3; order++) begin
+      axi_write(ADDRESS_CONTROL, 32'hFFFF_FFFD, 4'h1, response, order);
+      read_register(ADDRESS_CONTROL, data);
+      if (response != 2'b00 || data != 32'd1) begin
+        fail($sformatf("CONTROL write in order %0d answered %0d and reads 0x%08h", order, response, data));
+      end
+      axi_write(ADDRESS_CONTROL, 32'd0, 4'hF, response, order);
+      read_register(ADDRESS_CONTROL, data);
+      if (response != 2'b00 || data != 32'd0) begin
+        fail($sformatf("CONTROL clear in order %0d answered %0d and reads 0x%08h", order, response, data));
+      end
+    end
+
+    // a read and a write together: the write first
+    begin
+      bit write_done;
+      bit read_done;
+      bit address_taken;
+      bit data_taken;
+      bit read_taken;
+      int waited;
+      longint write_answer;
+      longint read_answer;
+      axi_slot();
+      s_axi_awaddr = ADDRESS_CONTROL;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = 32'd1;
+      s_axi_wstrb = 4'h1;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = ADDRESS_CONTROL;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+      s_axi_bready = 1'b1;
+      write_done = 0;
+      read_done = 0;
+      waited = 0;
+      while (!(write_done && read_done) && waited < 200) begin
+        address_taken = s_axi_awvalid && s_axi_awready;
+        data_taken = s_axi_wvalid && s_axi_wready;
+        read_taken = s_axi_arvalid && s_axi_arready;
+        if (s_axi_bvalid) begin
+          write_done = 1;
+          write_answer = cycle + 1;
+        end
+        if (s_axi_rvalid) begin
+          read_done = 1;
+          read_answer = cycle + 1;
+          data = s_axi_rdata;
+        end
+        axi_slot();
+        if (address_taken) s_axi_awvalid = 1'b0;
+        if (data_taken) s_axi_wvalid = 1'b0;
+        if (read_taken) s_axi_arvalid = 1'b0;
+        waited++;
+      end
+      s_axi_rready = 1'b0;
+      s_axi_bready = 1'b0;
+      if (!(write_done && read_done) || write_answer > read_answer || data != 32'd1) begin
+        fail($sformatf("read and write together: write answered at %0d, read at %0d with 0x%08h", write_answer,
+                       read_answer, data));
+      end
+      write_register(ADDRESS_CONTROL, 32'd0);
+    end
+
+    // responses held by the master
+    axi_read(ADDRESS_IDENT, data, response, 5);
+    if (data != (IDENT_VALUE | 32'(lanes))) begin
+      fail("IDENT read with rready held low gave the wrong data");
+    end
+    axi_write(ADDRESS_CONTROL, 32'd0, 4'hF, response, 0, 5);
+    if (response != 2'b00) begin
+      fail("CONTROL write with bready held low answered an error");
+    end
+
+    // HALT stops the pick, entries and cancels go on
+    north.set_level(7, 1, 0, 100, 10);
+    wait_idle();
+    write_register(ADDRESS_CONTROL, 32'd1);
+    word = with_leg(entry_word(0, 4, 100), 0, 1, 7);
+    send_strategy(word);
+    wait_cycles(300);
+    if (!answer_kind.exists(word.order_id) || answer_kind[word.order_id] != REPORT_ENTRY_ACK) begin
+      fail("an entry was not answered while HALT was set");
+    end
+    if (filled_total.exists(word.order_id)) begin
+      fail("a strategy filled while HALT was set");
+    end
+    write_register(ADDRESS_CONTROL, 32'd0);
+    wait_idle();
+    if (!filled_total.exists(word.order_id) || filled_total[word.order_id] != 4) begin
+      fail("the strategy held by HALT did not fill after HALT was cleared");
+    end
+
+    // leg words with reserved opcodes in the synced state
+    for (int i = 0; i < 3; i++) begin
+      leg_word_t odd;
+      odd = '0;
+      odd.opcode = 2'(2 + i % 2);
+      odd.series = 6'(i);
+      odd.last = 1'b1;
+      north.send_raw(odd);
+    end
+
+    // some traffic, then CLEAR
+    for (int series = 0; series < 8; series++) begin
+      base_book(series);
+      north.send_pair(pair_of(series, 0));
+      north.send_pair(pair_of(series, 1));
+    end
+    for (int i = 0; i < 12; i++) begin
+      send_strategy(random_entry(0, 7, 1, 3, -10, 5, 10));
+    end
+    wait_idle();
+    drain_and_check("registers before clear");
+    read_register(ADDRESS_CYCLE, data);
+    first_cycle = longint'(data);
+    write_register(ADDRESS_CONTROL, 32'd2);
+    read_register(ADDRESS_CONTROL, data);
+    if (data != 32'd0) begin
+      fail($sformatf("CONTROL reads 0x%08h after CLEAR", data));
+    end
+    reference.clear_counters();
+    read_counters(values);
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (values[i] != 0) begin
+        fail($sformatf("%s reads %0d after CLEAR", counter_name(i), values[i]));
+      end
+    end
+    read_register(ADDRESS_CYCLE, data);
+    if (longint'(data) < first_cycle) begin
+      fail("CLEAR cleared CYCLE");
+    end
+    cancel_everything();
+    drain_and_check("registers");
+  endtask
+
+  // RANDOM MIX
+  task automatic random_traffic(int cycles, int update_percent, int entry_percent, int cancel_percent,
+                                bit axi_reads);
+    for (int step = 0; step < cycles; step++) begin
+      @(posedge clk);
+      if (north.outbox.size() < 4 && random.chance(update_percent)) begin
+        random_update(0, 15, 8);
+      end
+      if (strategy_outbox.size() < 2 && random.chance(entry_percent)) begin
+        if (random.chance(5)) begin
+          strategy_word_t word;
+          word = random_entry(0, 15, 1, 4, -30, 10, 40);
+          if (random.chance(50)) begin
+            word.opcode = 2'(random.chance(50) ? 0 : 3);
+          end else begin
+            word.legs[random.below(4)][4:0] = 5'b10000;
+          end
+          send_strategy(word);
+        end else begin
+          send_strategy(random_entry(0, 15, 1, 4, -25, 8, 40, random.chance(20) ? 6 : 3));
+        end
+      end
+      if (strategy_outbox.size() < 2 && random.chance(cancel_percent)) begin
+        int slot = random.below(256);
+        for (int tries = 0; tries < 8 && reference.slots[slot] == null; tries++) begin
+          slot = random.below(256);
+        end
+        if (reference.slots[slot] != null) begin
+          send_strategy(cancel_word(slot, reference.slots[slot].order_id + (random.chance(10) ? 1 : 0)));
+        end else begin
+          send_strategy(cancel_word(slot, next_order++));
+        end
+      end
+      if (random.chance(1)) begin
+        north.delay = random.range(2, 80);
+      end
+      if (random.chance(1) && random.chance(20)) begin
+        fill_stall_until = cycle + random.range(20, 300);
+      end
+      if (axi_reads && random.chance(1)) begin
+        longint value;
+        read_counter(random.below(COUNTERS), value);
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    watchdog_cycles = 120000;
+    north.compact = 1;
+    north.depth_low = 5;
+    north.depth_high = 80;
+    for (int series = 0; series < 16; series++) begin
+      base_book(series, 5, 80);
+    end
+    north.sync(0);
+    wait_idle();
+    fill_ready_percent = 85;
+    leg_gap_percent = 10;
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(5000, 45, 8, 3, 1);
+      if (round == 1) begin
+        set_control(32'd1);
+        random_traffic(300, 45, 8, 3, 0);
+        set_control(32'd0);
+      end
+      fill_ready_percent = 100;
+      wait_idle(150, 30000);
+      reference.now = cycle;
+      drain_and_check($sformatf("random round %0d", round));
+      fill_ready_percent = 70 + 10 * round;
+    end
+    cancel_everything();
+    drain_and_check("random");
+  endtask
+
+  // RESETS
+  // Places the next action on a falling clk edge whose following rising edge is (phase 0) or is not
+  // (phase 1) an axi_clk rising edge.
+  task automatic reset_phase(int phase);
+    do begin
+      @(negedge clk);
+    end while ((axi_clk === 1'b0) != (phase == 0));
+  endtask
+
+  task automatic test_reset_core();
+    longint first_leg;
+    longint first_strategy;
+    watchdog_cycles = 120000;
+    north.compact = 1;
+    north.depth_low = 5;
+    north.depth_high = 80;
+    for (int series = 0; series < 16; series++) begin
+      base_book(series, 5, 80);
+    end
+    north.sync(0);
+    wait_idle();
+    start_stream();
+    for (int trial = 0; trial < 4; trial++) begin
+      longint mark_leg;
+      longint mark_strategy;
+      random_traffic(1500, 40, 8, 3, 0);
+
+      // every valid high through the reset: more words than the ports take before it
+      for (int i = 0; i < 40; i++) begin
+        random_update(0, 15);
+      end
+      for (int i = 0; i < 10; i++) begin
+        send_strategy(random_entry(0, 15, 1, 3, -20, 5, 20));
+      end
+      wait_cycles(2);
+      reset_phase(trial % 2);
+      rst_n = 1'b0;
+      core_fall = cycle;
+      core_rise = -1;
+      $display("cycle %0d: core reset at phase %0d", cycle, trial % 2);
+      repeat (6 + trial) @(negedge clk);
+      reset_phase(trial / 2);
+      rst_n = 1'b1;
+      core_rise = cycle;
+      stream_waiting_first = 1;
+
+      // what the neighbours do after a core reset
+      reference.reset();
+      north.apply_all_fills();
+      north.zero_counts();
+      north.outbox.delete();
+      north.outbox_due.delete();
+      for (int i = 0; i < 3; i++) begin
+        random_update(0, 15);
+      end
+      north.sync(1);
+      mark_leg = leg_handshakes;
+      mark_strategy = strat_handshakes;
+      first_leg = -1;
+      first_strategy = -1;
+      while (cycle < core_rise + 200) begin
+        @(posedge clk);
+        if (first_leg < 0 && leg_handshakes > mark_leg) first_leg = cycle;
+        if (first_strategy < 0 && strat_handshakes > mark_strategy) first_strategy = cycle;
+      end
+      $display("cycle %0d: after the core reset released at %0d: first leg word %0d, strategy word %0d, AXI %0d",
+               cycle, core_rise, first_leg, first_strategy, stream_first_accept);
+      if (first_leg < 0 || first_leg > core_rise + 110 || first_strategy < 0 || first_strategy > core_rise + 110
+          || stream_waiting_first || stream_first_accept > core_rise + 110) begin
+        fail("a port did not take its waiting transfer soon after the core reset ended");
+      end
+      wait_idle(150, 20000);
+      stop_stream();
+      check_status(1);
+      align_cycle();
+      start_stream();
+    end
+    random_traffic(1000, 40, 8, 3, 0);
+    stop_stream();
+    cancel_everything();
+    drain_and_check("core resets");
+  endtask
+
+  task automatic test_reset_axi();
+    watchdog_cycles = 80000;
+    north.compact = 1;
+    north.depth_low = 5;
+    north.depth_high = 80;
+    for (int series = 0; series < 16; series++) begin
+      base_book(series, 5, 80);
+    end
+    north.sync(0);
+    wait_idle();
+    start_stream();
+    for (int trial = 0; trial < 4; trial++) begin
+      random_traffic(800, 40, 8, 3, 0);
+      reset_phase(trial % 2);
+      axi_rst_n = 1'b0;
+      axi_fall = cycle;
+      axi_rise = -1;
+      $display("cycle %0d: AXI reset at phase %0d", cycle, trial % 2);
+      random_traffic(10 + 3 * trial, 40, 8, 3, 0);
+      reset_phase(trial / 2);
+      axi_rst_n = 1'b1;
+      axi_rise = cycle;
+      stream_waiting_first = 1;
+      random_traffic(60, 40, 8, 3, 0);
+      $display("cycle %0d: first AXI transfer after the release at %0d: %0d", cycle, axi_rise, stream_first_accept);
+      if (stream_waiting_first || stream_first_accept > axi_rise + 12) begin
+        fail("the AXI slave did not take its waiting transfer soon after its reset ended");
+      end
+    end
+    random_traffic(600, 40, 8, 3, 0);
+    stop_stream();
+    fill_ready_percent = 100;
+    cancel_everything();
+    drain_and_check("AXI resets");
+  endtask
+
+  // DISPATCH
+  // Each test runs from its own process, so that the simulator builds them as separate routines.
+  bit test_go = 0;
+
+  initial begin : workload_run
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin : lock_races_run
+    wait (test_go);
+    if (test_name == "lock_races") begin
+      test_lock_races();
+      finish_bench();
+    end
+  end
+
+  initial begin : walk_cases_run
+    wait (test_go);
+    if (test_name == "walk_cases") begin
+      test_walk_cases();
+      finish_bench();
+    end
+  end
+
+  initial begin : slot_races_run
+    wait (test_go);
+    if (test_name == "slot_races") begin
+      test_slot_races();
+      finish_bench();
+    end
+  end
+
+  initial begin : headroom_run
+    wait (test_go);
+    if (test_name == "headroom") begin
+      test_headroom();
+      finish_bench();
+    end
+  end
+
+  initial begin : backpressure_run
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_bench();
+    end
+  end
+
+  initial begin : registers_run
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_bench();
+    end
+  end
+
+  initial begin : random_run
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random();
+      finish_bench();
+    end
+  end
+
+  initial begin : reset_core_run
+    wait (test_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_bench();
+    end
+  end
+
+  initial begin : reset_axi_run
+    wait (test_go);
+    if (test_name == "reset_axi") begin
+      test_reset_axi();
+      finish_bench();
+    end
+  end
+
+  function automatic bit known_test(string name);
+    return name == "workload" || name == "lock_races" || name == "walk_cases" || name == "slot_races"
+           || name == "headroom" || name == "backpressure" || name == "registers" || name == "random"
+           || name == "reset_core" || name == "reset_axi";
+  endfunction
