@@ -84,12 +84,24 @@ module eval_sum #(
   always_comb begin
     pass_displaced = carry_displaced;
     pass_empty     = carry_empty;
-    pass_words     = carry_words;
     for (int j = 0; j < LANES; j++) begin
       if (center_valid[j]) begin
-        pass_displaced                          = pass_displaced | center_displaced[j];
-        pass_empty                              = pass_empty | center_empty[j];
-        pass_words[64*center_position[j] +: 64] = center_word[j];
+        pass_displaced = pass_displaced | center_displaced[j];
+        pass_empty     = pass_empty | center_empty[j];
+      end
+    end
+  end
+
+  // WORDS BY LEG POSITION
+  // Each position picks its lane by compare, so every slice of pass_words has a fixed place. A part-select at
+  // 64 x position would become a shift by a negative amount in synthesis, which netlist simulation reads as zero.
+  always_comb begin
+    pass_words = carry_words;
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (center_valid[j] && (center_position[j] == 2'(p))) begin
+          pass_words[64*p +: 64] = center_word[j];
+        end
       end
     end
   end
