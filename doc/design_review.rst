@@ -1,0 +1,198 @@
+Leg matcher design review
+=========================
+
+The plan went through two independent reviews against the requirements, each working concrete cases through it.
+The table keeps every finding that was shown with a failing case, its severity, the fix that went into the
+specification, and the run that covers it. Findings R1 to R9 and S1 to S6 come from the first review and C1 to
+C6 from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan.
+A model run named here is a run of ``make model`` or, with the fix turned off, of ``make model-faults``. A run
+marked planned does not exist yet.
+
+Severity is critical for a wrong fill or a hang, serious for a lost function, a missed goal or budget, or a lost
+transfer, and minor otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Series 7 ask level 0 holds (100, 10). Candidate S reads it in cycle 7. An update (100, 2) on the same level
+       is decoded in cycle 11, after the stale window, and S fills 10 and writes (100, 0) over it. An update that
+       adds a better level after S looked up level 1 was also missed, because stale marking compared levels.
+     - critical
+     - A candidate is stale after any applied update on one of its pairs, at any level, from its lookup up to
+       and including its grant. ``leg_rx`` holds updates on locked pairs and on the pairs of the candidate in the
+       grant stage.
+     - bench run ``test=lock_races`` (an update at each offset from four cycles before to one after the grant),
+       model runs ``messages``, ``pipeline``, ``messages_no_R1`` and ``pipeline_no_R1``
+   * - R2
+     - Legs +1 (quantity 10) and +3 (quantity 14). Step 1 fills 4 and leaves 6 and 2. Step 2 has size
+       floor(2/3) = 0, no stop condition holds, and the walker loops with its locks held. Two legs on one series
+       and side used one lock bit and both took the same 10 lots.
+     - critical
+     - Step size is the smallest floor(q / \|r\|), capped by the remaining quantity. A leg whose leftover is
+       below \|r\| moves to its next level. A zero-size step only moves legs, so a walk ends within 13 steps.
+       Entry rejects two legs on one series and side.
+     - bench run ``test=walk_cases``
+   * - R3
+     - A marketable spread entered while its series are quiet rests uncrossed until the next update on one of
+       them.
+     - serious
+     - Entry sets its own pending bit after its series-map writes and its slot-valid bit.
+     - bench run ``test=walk_cases`` (a marketable entry with no update, and an update 0 to 12 cycles after an
+       entry)
+   * - R4
+     - We fill 6 of 10 and write 4. The north book has not yet applied our fill and sends (100, 13), which we
+       write, so 6 lots are sold twice.
+     - serious
+     - Each update carries the count of our commits on its pair that it reflects. We drop an update whose count
+       differs from ours. Reports carry each leg's count.
+     - bench run ``test=walk_cases``
+   * - R5
+     - Two-leg spreads, 8 per series, one update every 9 cycles. Each write displaced a read, giving 889
+       evaluations per 1,000 cycles against 950. An update every cycle displaced every mixed-side evaluation and
+       the walker's reads for as long as it lasted.
+     - serious
+     - A four-entry write queue per lane and side, written when the lane reads the other side, with forwarding
+       to the lane's reads. A full queue forces its write and drops ``leg_ready``. A displaced read is issued
+       again with a reserved cycle. The limit macro's write goes through a one-entry buffer. Legs are placed on
+       lanes from a rotating base, so that no lane keeps reading one side.
+     - bench runs ``test=workload`` (``evals_per_kcycle``) and ``test=lock_races`` (200 back-to-back updates,
+       mixed-side strategies, a walk in progress)
+   * - R6
+     - A cancel decided in the grant cycle saw the slot idle, was acknowledged, and the strategy then filled. On
+       a full book a cancel and a new entry reused slot 17 while an old candidate of slot 17 was in flight, and
+       its walk wrote into the new order's row and reported under the new order ID.
+     - critical
+     - Entry, cancel and remaining-quantity writes make the slot's candidates stale from their pick to their
+       grant. A busy slot's cancel waits for the walk and its answer follows the last report. A slot is reused
+       only when idle and its map clears have landed.
+     - bench run ``test=slot_races``, model run ``pipeline``
+   * - R7
+     - The core synchronizer took two edges, so ``strat_ready`` was still high at the edge that cleared
+       ``strat_rx`` and an entry was lost. The AXI side learned of a core reset two ``axi_clk`` edges late and
+       passed a write to a ``csr`` in reset. Flops behind a functional clock gate kept their power-up values.
+     - serious
+     - Readies are cleared from an earlier synchronizer stage than the logic. ``axi_regs`` learns of a core reset
+       at least one ``axi_clk`` period before ``csr`` is cleared. Reset forces every clock-gate enable. The
+       ``axi_clk`` phase comes from a flop on ``axi_clk``.
+     - bench runs ``test=reset_core`` and ``test=reset_axi``, four-state reset simulation (planned)
+   * - R8
+     - The entry word's fields took 130 bits. Ratio -16 gives a division by 16 of a 4-bit magnitude. Negating a
+       sell limit of -2^31 overflows.
+     - serious
+     - Ratio 0 marks an unused leg, so the word needs 127 bits. Entry rejects ratio -16 and limit -2^31.
+     - bench run ``test=slot_races`` (each rejected value on a full and an empty book)
+   * - R9
+     - The power budget added 3 mW to each macro on top of its 2.55 mW from Liberty, counting 5.6 mW a macro.
+       The grid had no strap layer between M6 and M8, which both run east-west.
+     - serious
+     - The limits add 0.5 mW a macro, so each counts 3 mW. M7 straps join M6 to M8, and sign-off feeds the grid
+       from strap points under each bump pad. The slice keeps the whole 3% of drop, because it is one level and
+       the drop is measured from the bumps.
+     - sign-off power and IR drop checks, first on the placed database with estimated power (planned)
+   * - S1
+     - The report's stamp of the triggering update had no storage in the pipeline.
+     - minor
+     - The report carries only the grant stamp. The testbench measures latency from its own record of the
+       handshake.
+     - bench run ``test=workload`` (``grant_latency_cycles``)
+   * - S2
+     - A grant into a full walker queue had nowhere to go.
+     - minor
+     - A full walker queue is a refusal cause.
+     - bench run ``test=backpressure`` (six grants while reports stall)
+   * - S3
+     - The kit's models of the 256-word macros OR a write into the stored word, and the 64x256 has no model.
+     - minor
+     - The wrappers come with our own models, in which a write replaces the word.
+     - bench run ``test=walk_cases`` (a rewrite with a smaller word), sign-off macro check of the models' pins
+   * - S4
+     - The limits' planned size is twice the estimate, so their bar of 1.5 times does not track the estimate.
+     - minor
+     - None in the limits. Our own cell count at each synthesis tracks the estimate of 50,000.
+     - the first synthesis, 70,137 cells at ``LANES = 2`` (*Leg matcher plan*, section Lanes)
+   * - S5
+     - An update held for a locked leg blocks the updates behind it for the length of the walk.
+     - minor
+     - None. It keeps the port in order and is stated in the specification.
+     - bench run ``test=lock_races`` (updates held on a walking pair)
+   * - S6
+     - That a flat layout takes minutes rests on the router's documentation only.
+     - minor
+     - None. The first placement measures it.
+     - first placement run (planned)
+   * - C1
+     - During a walk the north book sends an update with the old count. It is held, then dropped. The north book
+       later applies our fill but sends nothing more, so the side keeps a stale copy for good.
+     - serious
+     - After applying one of our fills the north book resends all four levels of the pair with the new count.
+     - bench run ``test=walk_cases``
+   * - C2
+     - A core reset alone sets our counts to 0 while the north book's stay where they were. Every later update
+       on a side we traded is dropped for good.
+     - serious
+     - The slice drops every leg word until a sync word. After our core reset the north book applies our old
+       reports, zeroes its counts, sends a sync word and then the whole book.
+     - bench run ``test=reset_core``, model run ``messages``
+   * - C3
+     - Strategies refused on a locked side are issued again every cycle and read the limit macro each time, so
+       the one-entry buffer is never written and the walk holding the lock never ends.
+     - critical
+     - When the buffer is full and another write waits, issue picks nothing until the buffer is written.
+     - bench run ``test=lock_races`` (ten strategies spinning on a locked pair during two walks), model runs
+       ``pipeline_spin`` and ``pipeline_spin_no_C3``
+   * - C4
+     - A change of several levels arrives as one word per level. Between the words the same lots stand on two
+       levels, and a walk across both takes them twice.
+     - critical
+     - Each word carries a last bit. The pair's shift flag is set until the last word is applied, and candidates
+       on a shifting pair are refused.
+     - bench run ``test=lock_races`` (a shift with a pause between its words), model runs ``messages``,
+       ``pipeline``, ``messages_no_C4`` and ``pipeline_no_C4``
+   * - C5
+     - Strategies A and B share a leg. B looks up the level before A's last commit, A releases before B's grant,
+       and B fills lots that A took.
+     - critical
+     - A walker commit on a pair makes stale every candidate on that pair from its lookup to its grant.
+     - bench run ``test=lock_races``, model runs ``messages_wide``, ``pipeline``, ``messages_wide_no_C5`` and
+       ``pipeline_no_C5``
+   * - C6
+     - With 16 commits on a pair outstanding before the north book reflects them, an old update's count equals
+       ours again modulo 16 and overwrites a commit.
+     - critical
+     - Counts are 8 bits. The slice tracks R, the newest count seen, and refuses a candidate whose pair has
+       (C - R) mod 256 > 242, so a walk of 13 commits cannot wrap.
+     - bench run ``test=headroom`` (250 one-lot strategies while the north book holds its resends), model runs
+       ``messages`` and ``messages_no_C6``
+   * - M1
+     - A FILL report has left the slice but is still in the gateway when the slice's core reset comes. The north
+       book zeroes its counts, sends the sync word and then applies the old report, so its count for that pair
+       stays one ahead of ours. Every later update on the pair is dropped, and headroom refuses every candidate
+       on it.
+     - serious
+     - The north book applies every report sent before the reset, those in the gateway included, before it
+       zeroes its counts.
+     - model runs ``messages`` and ``messages_no_GATEWAY_DRAIN``, bench run with a core reset while a FILL
+       report is between the slice and the north book (planned)
+   * - M2
+     - A walk's commit write waits in a lane queue that is not full, while strategies refused on the locked pair
+       keep that lane reading the same side in every cycle. The write never lands, so the walk never releases,
+       and the refused strategies keep spinning.
+     - critical
+     - A queue head that has waited 8 cycles is forced like a full queue, unless the read is reserved.
+     - model runs ``pipeline_spin`` and ``pipeline_spin_no_LAND``, bench run with ten strategies reading one
+       side while one update waits alone in the queue (planned)
+   * - M3
+     - Nine or more strategies on one pair are refused and reissued, so one of them is in the grant stage in
+       every cycle, and ``leg_rx`` holds an update on that pair for good. After a word with last = 0 the
+       strategies are refused as shifting, and the word that would end the shift is the one held.
+     - critical
+     - Issue picks nothing while the head word of ``leg_rx`` is held only for the candidate in the grant stage.
+     - model runs ``pipeline_spin`` and ``pipeline_spin_no_RX``, bench run with a two-word change on a pair used
+       by ten resting strategies (planned)

@@ -1,0 +1,146 @@
+Leg matcher integration notes
+=============================
+
+The leg matcher is handed to chip integration as a hard block, one of 16 identical slices. It abuts the leg
+order-book block on its north edge and the order gateway on its south edge. These notes give what the chip must
+provide and keep. The ports, words and rules are in *Leg matcher interface*, and the floorplan and budgets in
+*Leg matcher plan*.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/leg_matcher/handoff/``. It builds the final database first if
+needed.
+
+=====================================  ============================================================================
+file                                   contents
+=====================================  ============================================================================
+``leg_matcher.gds``                    the layout, with the kit's cell and macro layouts merged
+``leg_matcher.lef``                    the abstract with outline, pins and obstructions, power pins on M9
+``leg_matcher_slow.lib``,              the timing model at SS and at FF
+``leg_matcher_fast.lib``
+``leg_matcher.v``                      the netlist, with the scan chains stitched
+``leg_matcher_slow.spef``,             the parasitics at each corner
+``leg_matcher_fast.spef``
+``leg_matcher.sdc``                    the block's functional constraints
+=====================================  ============================================================================
+
+- Each corner's Liberty and parasitics come from a session with only that corner's libraries loaded, and from
+  constraints without a driving cell on the ports. The views therefore carry neither the other corner's delays
+  nor the port driver's delay.
+- The timing model carries the block's clock tree insertion delay. The source latency of each clock belongs to
+  the chip.
+- The SRAMs have a typical Liberty view only. Timing through them, in the block's views too, rests on that view
+  with a 10% derate and is an estimate.
+- The views handed to chip integration are those of the ECO database, which has taken the kit update.
+
+Pins
+----
+
+- ``leg_*`` on the north edge, in the gap of the macro row above the center group.
+- ``fill_*`` on the south edge under the center, and ``strat_*`` east of them.
+- AXI4-Lite, clocks, resets and scan on the west edge.
+
+The north and south pins are on M5 and the west pins on M4, in a margin of 1.08 um between the die edge and the
+core. Their stretches and pitches are in *Leg matcher plan*, section Pins. The pin positions are fixed at RTL
+freeze and the ECO keeps them. The block uses M1 to M7 for signals and keeps M8 and M9 for its power straps, so
+the chip routes no signal over the block.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block's constraints give each neighbour the external delay below, counted from the mean clock arrival at the
+port registers. The chip's timing of the neighbour's side must fit it.
+
+=============================  ===========  ==========
+ports                          clock        delay (ps)
+=============================  ===========  ==========
+``leg_*``                      ``clk``      450
+``strat_*``                    ``clk``      500
+``fill_*``                     ``clk``      560
+``s_axi_*``                    ``axi_clk``  1,200
+``scan_*`` (shift mode)        both         3,000
+=============================  ===========  ==========
+
+Clocks
+------
+
+- ``clk`` has a period of 1,111 ps and ``axi_clk`` one of 2,222 ps.
+- ``axi_clk`` must come from the chip clock unit as a synchronous half-rate clock, with each of its rising edges
+  aligned with a rising edge of ``clk`` at the block's pins. The block finds for itself which ``clk`` edges
+  those are.
+- The crossing between the two clocks lies inside the block and is timed there as if both arrived at their pins
+  with no offset. Any skew between the two pins comes out of that crossing's slack, so the chip must balance the
+  two clock pins of every slice and time that skew against the block's own figures.
+- Inside the block the ``axi_clk`` tree is balanced to within 12 ps of the ``clk`` tree's mean arrival at the
+  crossing registers.
+- In shift mode both clocks run at 10 ns.
+
+Resets
+------
+
+- ``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave. Both are active low and asynchronous at the
+  pins, and each is synchronized inside the block. Either can be asserted alone.
+- The clocks must run while a reset is low, because the synchronizers are plain flops.
+- ``rst_n`` must stay low for at least five ``clk`` cycles, so that the core's READY has fallen before the
+  synchronizer releases. After a shorter core reset the AXI slave could serve again before the series-map sweep,
+  if an AXI reset ended in the same few cycles.
+- ``axi_rst_n`` must stay low for at least two ``axi_clk`` cycles.
+- After ``rst_n`` rises the block clears its series map and sets STATUS.READY. Software waits for READY before it
+  relies on the block, and the ports accept nothing until then.
+- ``axi_rst_n`` must be asserted with the reset of the AXI master, because a transaction in flight at an AXI
+  reset gets no response.
+
+Sequencing with the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's reset controller tells the north book and the gateway of every core reset of the slice. After one:
+
+- the north book applies every report that the slice sent before the reset, those still in the gateway
+  included, and only then sets its counts for this slice to 0, sends a sync word and then every level of every
+  series and side,
+- the gateway treats every strategy of the slice as removed, and accepts ``fill_valid`` falling without a
+  transfer.
+
+The full set of rules for both neighbours, including the resend after each applied fill and the marking of
+multi-level changes, is in *Leg matcher interface*, section Integration rules. An AXI reset alone needs nothing
+from the neighbours.
+
+Scan
+----
+
+- 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the ``axi_clk`` flops and chains 0 to 14 the
+  ``clk`` flops.
+- ``scan_en`` selects shift and is also the test enable of every clock gate. It is held low in functional mode.
+- The kit's scan flop has only an inverted output, so a chain's data is inverted at every stage. The chip's
+  test program must take the chain order and inversions from the netlist.
+- The SRAMs are not in the chains.
+
+Power
+-----
+
+- The block's supply pins are its M9 straps, seven of VDD and seven of VSS, 8 um wide and 50 um apart for
+  each rail. Their positions are in *Leg matcher plan*, section Power grid.
+- The grid inside the block is designed to be fed from the chip's bumps directly above it, one bump of each rail
+  over each of its straps, in two rows. The chip's bump plan must place the slice's bumps so.
+- Until that bump plan is known, the drop is computed with feed points on each strap at y = 19 and 69 um. The
+  figure holds only for bumps at about those points.
+- The block takes the whole static drop limit of 3% on each rail, measured from the bumps. This holds only
+  because no chip-level grid stands between the bumps and the block. A chip grid that fed the block through its
+  own straps would need a share of the 3%, and the block's grid would then have to be checked against the rest.
+- Each SRAM counts 3 mW, so the 8 macros of ``LANES = 2`` count 24.4 mW. The grid was sized against a
+  vectorless estimate of 122 mW for the placed design at ``LANES = 4``, well above the 50 mW of the plan. These
+  figures rest on the SRAMs' typical Liberty and on vectorless or planned logic power, and are estimates until
+  sign-off measures power with the workload's activity.
+
+Not yet delivered
+-----------------
+
+- The views built so far come from the first layout at ``LANES = 2``, in an outline that is not yet frozen. Its
+  placement reached 57.9% of the core against the planned 52%, so the outline may still change at RTL freeze,
+  and the pin positions with it.
+- The ECO, and the hand-off of its database, are not written yet. Until they are, ``make handoff`` takes the
+  frozen database.
+- The block is not signed off. Every power, drop and timing figure in these notes comes from the plan, from
+  synthesis or from the flow's own analysis, and is an estimate.
+- The chain order and inversions are not yet written out for the chip's test program, apart from the netlist.
