@@ -1,0 +1,30 @@
+# DESIGN
+set corner $::env(VIEW_CORNER)
+set folder $::env(VIEW_DIR)
+foreach library $::env(VIEW_LIBS) { read_liberty $library }
+read_db $::env(STAGE_DB)
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $folder/leg_matcher_$corner.spef
+
+# CONSTRAINTS
+set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
+set ::clock_tree_built 1
+read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_views.sdc
+read_spef $folder/leg_matcher_$corner.spef
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING VIEW
+# The model carries the tree's insertion delay; the source latency belongs to the chip.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name leg_matcher_$corner $folder/leg_matcher_$corner.lib
+
+# ABSTRACT AND CONSTRAINTS
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $folder/leg_matcher.lef
+    write_sdc $folder/leg_matcher.sdc
+}

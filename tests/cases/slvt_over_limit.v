@@ -1,0 +1,7 @@
+module slvt_over_limit (input a, input b, input clk, output y);
+  wire n1, n2;
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_SL u_inv (.A(n1), .Y(n2));
+  DFFHQNx1_ASAP7_75t_L u_flop (.CLK(clk), .D(n2), .QN(y));
+  TAPCELL_ASAP7_75t_L u_tap ();
+endmodule
