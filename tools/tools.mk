@@ -1,0 +1,29 @@
+# SYNTHESIS
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := $(LEG_ROOT)/tools/synth.tcl
+SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+SYNTH_REF_RUN = $(SYNTH_EXE) ref --top leg_matcher --remove-port scan_out --threads 8 $(addprefix --lib ,$(SYNTH_LIBS))
+SYNTH_LIBS = $(SLOW_LIBS)
+# Lines of the synthesis log worth printing: the size and timing summary and the warnings.
+SYNTH_SUMMARY := FLOW-040|Warning
+
+# PLACE AND ROUTE
+# The stock flow runs on the router through OPENROAD_EXE.
+export OPENROAD_EXE := /usr/local/bin/laypnr
+PNR_THREADS := 8
+PNR_RUN = $(OPENROAD_EXE) -exit -no_splash -threads $(PNR_THREADS)
+
+# EQUIVALENCE
+EQUIV_EXE := eqcheck
+EQUIV_JOB := $(LEG_ROOT)/tools/eqcheck_job.yaml
+EQUIV_NETLIST_SCRIPT := $(LEG_ROOT)/tools/eqcheck_netlist.tcl
+EQUIV_RUN = $(EQUIV_EXE) --config
+
+# SIMULATION
+# Netlists run from X with the kit's cell models and no specify blocks.
+SIM_EXE := poppy
+SIM_NETLIST_RUN = $(SIM_EXE) sim -nospecify --threads 8 --top
+
+# PICTURES
+# The router draws no picture, so the layout is drawn by OpenROAD from the DEF.
+IMAGE_EXE := openroad
