@@ -78,7 +78,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/interface.rst",

@@ -101,6 +101,7 @@ module leg_matcher_tb;
   int first_fill_stamp [int unsigned];
   int first_fill_quantity [int unsigned];
   longint last_fill_cycle [int unsigned];
+  int last_fill_stamp [int unsigned];
   int filled_total [int unsigned];
   int fill_reports_of [int unsigned];
   longint strategy_handshake_cycle [int unsigned];
@@ -249,6 +250,7 @@ module leg_matcher_tb;
       filled_total[report.order_id] += report.quantity;
       fill_reports_of[report.order_id]++;
       last_fill_cycle[report.order_id] = cycle;
+      last_fill_stamp[report.order_id] = report.stamp;
     end else begin
       answer_kind[report.order_id] = report.kind;
       answer_reason[report.order_id] = report.reason;

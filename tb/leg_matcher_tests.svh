@@ -262,7 +262,9 @@
         phase_done = 1;
       end
     join
-    evaluation_cycles = sample_end - first_update - 12;
+    // The first evaluation closes the grant cycle, cycle 13 when the handshake is cycle 0, and a read takes the
+    // events of the cycles closing before its sampling cycle.
+    evaluation_cycles = sample_end - first_update - 13;
     rate = ((after - baseline) * 1000) / evaluation_cycles;
     $display("cycle %0d: %0d evaluations in %0d cycles of updates (%0d updates taken)", cycle, after - baseline,
              evaluation_cycles, leg_handshakes - mark);
@@ -318,7 +320,9 @@
         fail($sformatf("latency trial %0d: the update was taken at %0d, not %0d", trial, taken_at(trigger), due));
         continue;
       end
-      grant = grant_of(first_fill_stamp[word.order_id]);
+      // grant_of names the grant cycle by the edge that opens it and the handshake is named by the edge that
+      // closes cycle 0, so the pipeline table's cycle number of the grant is one more than the difference.
+      grant = grant_of(first_fill_stamp[word.order_id]) + 1;
       $display("cycle %0d: latency trial %0d, %0d legs: handshake %0d, grant %0d, %0d cycles", cycle, trial, legs,
                due, grant, grant - due);
       if (grant - due > latency_max) begin
@@ -326,8 +330,8 @@
       end
       if (grant - due > 14) begin
         fail($sformatf("latency trial %0d: %0d cycles from the update to the grant, over 14", trial, grant - due));
-      end else if (legs <= lanes && grant - due != 12) begin
-        fail($sformatf("latency trial %0d: grant %0d cycles after the update, the pipeline table gives 12", trial,
+      end else if (legs <= lanes && grant - due != 13) begin
+        fail($sformatf("latency trial %0d: grant in cycle %0d after the update, the pipeline table gives 13", trial,
                        grant - due));
       end
     end
@@ -1544,6 +1548,371 @@
     drain_and_check("AXI resets");
   endtask
 
+  // PAIR SWEEPS, PICK ORDER AND A SECOND WAITING CANCEL
+  // One buy strategy of one leg on a pair, marketable while the pair's best price is at most price_limit
+  function automatic strategy_word_t pair_entry(int pair, int quantity, longint price_limit);
+    strategy_word_t word;
+    if (pair % 2 == 1) begin
+      word = with_leg(entry_word(0, quantity, price_limit), 0, 1, pair / 2);
+    end else begin
+      word = with_leg(entry_word(0, quantity, -price_limit), 0, -1, pair / 2);
+    end
+    return word;
+  endfunction
+
+  // C6 on every pair: a dropped word whose count is 13 ahead of C sets the gap to 243
+  task automatic sweep_gap();
+    longint baseline [COUNTERS];
+    longint after [COUNTERS];
+    int unsigned orders [128];
+    longint resend_cycle [128];
+    int unsigned middle;
+    int bad;
+    for (int pair = 0; pair < 128; pair++) begin
+      middle = middle_price(pair / 2);
+      north.set_level(pair / 2, pair % 2, 0, (pair % 2 == 1) ? middle + 1 : middle - 1, 10);
+    end
+    wait_idle();
+    for (int pair = 0; pair < 128; pair++) begin
+      leg_word_t ahead;
+      ahead = '0;
+      ahead.opcode = 2'(LEG_LEVEL);
+      ahead.series = 6'(pair / 2);
+      ahead.side = 1'(pair % 2);
+      ahead.level = 2'd1;
+      ahead.last = 1'b1;
+      ahead.count = 8'(north.count[pair] + 13);
+      ahead.price = 32'd7;
+      ahead.quantity = 32'd5;
+      north.send_raw(ahead);
+    end
+    wait_idle(30);
+    counter_delta_start(baseline);
+    for (int pair = 0; pair < 128; pair++) begin
+      strategy_word_t word;
+      word = pair_entry(pair, 1, north_best_price(pair));
+      orders[pair] = word.order_id;
+      send_strategy(word);
+    end
+    wait_idle(100, 20000);
+    read_counters(after);
+    if (fill_reports_received != 0 || after[GRANTS] != baseline[GRANTS]) begin
+      fail($sformatf("gap sweep: %0d fills and %0d grants with the gap at 243 on every pair", fill_reports_received,
+                     after[GRANTS] - baseline[GRANTS]));
+    end
+    if (after[REFUSED_HEADROOM] - baseline[REFUSED_HEADROOM] < 128) begin
+      fail($sformatf("gap sweep: REFUSED_HEADROOM rose by %0d for 128 strategies",
+                     after[REFUSED_HEADROOM] - baseline[REFUSED_HEADROOM]));
+    end
+
+    // the resend with the current count closes the gap
+    for (int pair = 0; pair < 128; pair++) begin
+      north.send(pair / 2, pair % 2, 0, 1);
+    end
+    wait_idle(150, 30000);
+    bad = 0;
+    for (int pair = 0; pair < 128; pair++) begin
+      leg_word_t resend;
+      resend = '0;
+      resend.opcode = 2'(LEG_LEVEL);
+      resend.series = 6'(pair / 2);
+      resend.side = 1'(pair % 2);
+      resend.last = 1'b1;
+      resend.count = 8'(0);
+      resend.price = north.price[pair * 4];
+      resend.quantity = 32'd10;
+      resend_cycle[pair] = taken_at(resend);
+      if (!filled_total.exists(orders[pair]) || filled_total[orders[pair]] != 1 || resend_cycle[pair] < 0
+          || grant_of(first_fill_stamp[orders[pair]]) <= resend_cycle[pair]) begin
+        if (bad < 4) begin
+          fail($sformatf("gap sweep, pair %0d: filled %0d, granted at %0d, resend taken at %0d", pair,
+                         filled_total.exists(orders[pair]) ? filled_total[orders[pair]] : 0,
+                         filled_total.exists(orders[pair]) ? grant_of(first_fill_stamp[orders[pair]]) : -1,
+                         resend_cycle[pair]));
+        end
+        bad++;
+      end
+    end
+    $display("cycle %0d: gap sweep, 128 pairs refused at gap 243, %0d filled after the resend", cycle, 128 - bad);
+    drain_and_check("gap sweep");
+  endtask
+
+  // Non-empty bits written by commits: 32 four-leg walks empty every level of every pair while the north book
+  // holds its resends, then a probe on each pair must fail for an empty leg.
+  task automatic sweep_emptied_levels();
+    longint baseline [COUNTERS];
+    longint after [COUNTERS];
+    int unsigned sweepers [32];
+    int unsigned probes [128];
+    longint fills_before;
+    for (int series = 0; series < 64; series++) begin
+      int unsigned prices [4];
+      int unsigned quantities [4];
+      for (int side = 0; side < 2; side++) begin
+        for (int level = 0; level < 4; level++) begin
+          prices[level] = (side == 1) ? middle_price(series) + 1 + level : middle_price(series) - 1 - level;
+          quantities[level] = 1;
+        end
+        north.set_pair(series, side, prices, quantities);
+      end
+    end
+    wait_idle();
+    north.hold = 1;
+
+    // both sides of two series a walk, one lot a level, four steps
+    for (int j = 0; j < 32; j++) begin
+      strategy_word_t word;
+      word = entry_word(0, 4, 16);
+      word = with_leg(word, 0, 1, 2 * j);
+      word = with_leg(word, 1, -1, 2 * j);
+      word = with_leg(word, 2, 1, 2 * j + 1);
+      word = with_leg(word, 3, -1, 2 * j + 1);
+      sweepers[j] = word.order_id;
+      send_strategy(word);
+    end
+    wait_idle(150, 40000);
+    foreach (sweepers[j]) begin
+      if (!filled_total.exists(sweepers[j]) || filled_total[sweepers[j]] != 4 || fill_reports_of[sweepers[j]] != 4) begin
+        fail($sformatf("level sweep: walk %0d did not take one lot at each of four levels", j));
+      end
+    end
+
+    // every level is empty in the slice while the north book still holds the fills
+    fills_before = fill_reports_received;
+    counter_delta_start(baseline);
+    for (int pair = 0; pair < 128; pair++) begin
+      strategy_word_t word;
+      word = pair_entry(pair, 1, (pair % 2 == 1) ? 100000 : 1);
+      probes[pair] = word.order_id;
+      send_strategy(word);
+    end
+    wait_idle(100, 20000);
+    read_counters(after);
+    $display("cycle %0d: level sweep probes: evaluations %0d grants %0d no match %0d", cycle,
+             after[EVALUATIONS] - baseline[EVALUATIONS], after[GRANTS] - baseline[GRANTS],
+             after[NO_MATCH] - baseline[NO_MATCH]);
+    if (after[GRANTS] != baseline[GRANTS] || after[NO_MATCH] - baseline[NO_MATCH] != 128
+        || fill_reports_received != fills_before) begin
+      fail($sformatf("level sweep: 128 probes on emptied pairs gave %0d grants, %0d no match, %0d fills",
+                     after[GRANTS] - baseline[GRANTS], after[NO_MATCH] - baseline[NO_MATCH],
+                     fill_reports_received - fills_before));
+    end
+    north.hold = 0;
+    wait_idle();
+    cancel_everything();
+    drain_and_check("level sweep");
+  endtask
+
+  function automatic string slot_list(int slots [$]);
+    string text;
+    text = "";
+    foreach (slots[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", slots[i])};
+    end
+    return text;
+  endfunction
+
+  // Rotating priority: the lowest pending slot above the last pick, else the lowest. HALT collects the pending
+  // set, and each probe that the release makes marketable fills one lot, so the grant stamps give the pick order.
+  task automatic pick_order();
+    int probe_slots [8] = '{5, 30, 100, 168, 170, 175, 200, 250};
+    int series_of [int];
+    int unsigned order_of [int];
+    int trials [8][4] = '{'{100, 5, 168, -1}, '{30, 5, 100, 168}, '{168, 5, 200, -1}, '{250, 30, 168, -1},
+                          '{170, 168, 175, -1}, '{175, 168, 170, 250}, '{5, 30, 200, 250}, '{200, 5, 100, 250}};
+    foreach (probe_slots[i]) begin
+      series_of[probe_slots[i]] = 40 + i;
+    end
+    for (int slot = 0; slot < 251; slot++) begin
+      strategy_word_t word;
+      if (series_of.exists(slot)) begin
+        word = with_leg(entry_word(0, 100, 500), 0, 1, series_of[slot]);
+        order_of[slot] = word.order_id;
+      end else begin
+        word = with_leg(entry_word(0, 100, 1), 0, 1, 63);
+      end
+      send_strategy(word);
+    end
+    wait_idle(150, 40000);
+    foreach (probe_slots[i]) begin
+      if (!answer_slot.exists(order_of[probe_slots[i]]) || answer_slot[order_of[probe_slots[i]]] != probe_slots[i]) begin
+        fail($sformatf("pick order: the probe for slot %0d took another slot", probe_slots[i]));
+        return;
+      end
+    end
+
+    foreach (trials[t]) begin
+      int last_pick = trials[t][0];
+      int pending [$];
+      int expected [$];
+      int seen [$];
+      longint grants [$];
+      int fills_before [int];
+      for (int i = 1; i < 4; i++) begin
+        if (trials[t][i] >= 0) begin
+          pending.push_back(trials[t][i]);
+        end
+      end
+      foreach (pending[i]) begin
+        fills_before[pending[i]] = fill_reports_of.exists(order_of[pending[i]]) ? fill_reports_of[order_of[pending[i]]] : 0;
+      end
+
+      // the rule applied to the pending set, from last_pick
+      begin
+        int left [$];
+        int previous = last_pick;
+        left = pending;
+        while (left.size() > 0) begin
+          int choice = -1;
+          foreach (left[i]) begin
+            if (left[i] > previous && (choice < 0 || left[i] < left[choice])) begin
+              choice = i;
+            end
+          end
+          if (choice < 0) begin
+            foreach (left[i]) begin
+              if (choice < 0 || left[i] < left[choice]) begin
+                choice = i;
+              end
+            end
+          end
+          expected.push_back(left[choice]);
+          previous = left[choice];
+          left.delete(choice);
+        end
+      end
+
+      // last pick: the probe of last_pick fails at 600
+      north.set_level(series_of[last_pick], 1, 0, 600, 1);
+      wait_idle(60);
+      set_control(32'd1);
+      foreach (pending[i]) begin
+        north.set_level(series_of[pending[i]], 1, 0, 500, 1);
+      end
+      wait_idle(40);
+      set_control(32'd0);
+      wait_idle(80);
+
+      // order of the grants
+      foreach (pending[i]) begin
+        int unsigned order = order_of[pending[i]];
+        if (!fill_reports_of.exists(order) || fill_reports_of[order] != fills_before[pending[i]] + 1) begin
+          fail($sformatf("pick order trial %0d: slot %0d did not fill once", t, pending[i]));
+          return;
+        end
+        grants.push_back(grant_of(last_fill_stamp[order]));
+      end
+      while (grants.size() > 0) begin
+        int first = 0;
+        foreach (grants[i]) begin
+          if (grants[i] < grants[first]) begin
+            first = i;
+          end
+        end
+        seen.push_back(pending[first]);
+        grants.delete(first);
+        pending.delete(first);
+      end
+      $display("cycle %0d: pick order trial %0d after slot %0d: granted %s, rule %s", cycle, t, last_pick,
+               slot_list(seen), slot_list(expected));
+      if (seen != expected) begin
+        fail($sformatf("pick order trial %0d: after slot %0d the grants came in order %s, the rotating priority gives %s",
+                       t, last_pick, slot_list(seen), slot_list(expected)));
+      end
+    end
+    cancel_everything();
+    drain_and_check("pick order");
+  endtask
+
+  task automatic wait_first_fill(int unsigned order_id, int limit = 3000);
+    longint start;
+    start = cycle;
+    while (!first_fill_stamp.exists(order_id)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("order %0d did not fill within %0d cycles", order_id, limit));
+        return;
+      end
+    end
+  endtask
+
+  // A cancel waits for a walk that fills its strategy, then a second cancel waits for a long walk on another
+  // slot, while the first wait's slot is no longer valid.
+  task automatic second_waiting_cancel();
+    int unsigned long_quantities [4][4] = '{'{1, 3, 2, 4}, '{2, 1, 3, 2}, '{3, 2, 1, 1}, '{4, 4, 4, 4}};
+    strategy_word_t long_walk;
+    strategy_word_t short_walk;
+    int long_slot;
+    int short_slot;
+    int unsigned prices [4];
+    longint cancel_taken;
+    for (int k = 0; k < 4; k++) begin
+      for (int level = 0; level < 4; level++) begin
+        prices[level] = 600 + level;
+      end
+      north.set_pair(20 + k, 1, prices, long_quantities[k]);
+    end
+    north.set_level(10, 1, 0, 500, 2);
+    north.set_level(10, 1, 1, 501, 2);
+    north.set_level(10, 1, 2, 502, 2);
+    wait_idle();
+    long_walk = entry_word(0, 200, 2012);
+    for (int k = 0; k < 4; k++) begin
+      long_walk = with_leg(long_walk, k, 1, 20 + k);
+    end
+    enter_and_wait(long_walk, long_slot);
+    wait_idle();
+
+    // first wait: a three-step walk that fills its strategy
+    short_walk = with_leg(entry_word(0, 6, 502), 0, 1, 10);
+    send_strategy(short_walk);
+    wait_first_fill(short_walk.order_id);
+    short_slot = answer_slot[short_walk.order_id];
+    send_strategy(cancel_word(short_slot, short_walk.order_id));
+    wait_idle();
+    if (!(answer_kind[short_walk.order_id] == REPORT_CANCEL_REJECT && answer_reason[short_walk.order_id] == REASON_FILLED)
+        || answer_cycle[short_walk.order_id] <= last_fill_cycle[short_walk.order_id]
+        || strategy_handshake_cycle[short_walk.order_id] >= last_fill_cycle[short_walk.order_id]) begin
+      fail("second waiting cancel: the first cancel did not wait for the walk and answer FILLED after it");
+    end
+
+    // second wait: the long walk starts and its cancel arrives after the first step
+    for (int k = 0; k < 4; k++) begin
+      for (int level = 0; level < 4; level++) begin
+        prices[level] = 500 + level;
+      end
+      north.set_pair(20 + k, 1, prices, long_quantities[k]);
+    end
+    wait_first_fill(long_walk.order_id);
+    send_strategy(cancel_word(long_slot, long_walk.order_id));
+    wait_idle();
+    cancel_taken = strategy_handshake_cycle[long_walk.order_id];
+    $display("cycle %0d: second waiting cancel taken at %0d, %0d steps filled %0d, last FILL at %0d, answer %0d at %0d",
+             cycle, cancel_taken, fill_reports_of[long_walk.order_id], filled_total[long_walk.order_id],
+             last_fill_cycle[long_walk.order_id], answer_kind[long_walk.order_id], answer_cycle[long_walk.order_id]);
+    if (fill_reports_of[long_walk.order_id] < 6 || cancel_taken >= last_fill_cycle[long_walk.order_id]) begin
+      fail("second waiting cancel: the walk was not long enough to meet the cancel");
+    end
+    if (answer_kind[long_walk.order_id] != REPORT_CANCEL_ACK
+        || answer_quantity[long_walk.order_id] != 200 - filled_total[long_walk.order_id]
+        || answer_cycle[long_walk.order_id] <= last_fill_cycle[long_walk.order_id]) begin
+      fail("second waiting cancel: the answer did not follow the walk's last FILL with CANCEL_ACK and the rest");
+    end
+    drain_and_check("second waiting cancel");
+  endtask
+
+  task automatic test_sweeps();
+    watchdog_cycles = 120000;
+    leg_log_on = 1;
+    north.delay = 5;
+    north.sync(0);
+    wait_idle();
+    sweep_gap();
+    sweep_emptied_levels();
+    pick_order();
+    second_waiting_cancel();
+  endtask
+
   // DISPATCH
   // Each test runs from its own process, so that the simulator builds them as separate routines.
   bit test_go = 0;
@@ -1628,8 +1997,16 @@
     end
   end
 
+  initial begin : sweeps_run
+    wait (test_go);
+    if (test_name == "sweeps") begin
+      test_sweeps();
+      finish_bench();
+    end
+  end
+
   function automatic bit known_test(string name);
     return name == "workload" || name == "lock_races" || name == "walk_cases" || name == "slot_races"
            || name == "headroom" || name == "backpressure" || name == "registers" || name == "random"
-           || name == "reset_core" || name == "reset_axi";
+           || name == "reset_core" || name == "reset_axi" || name == "sweeps";
   endfunction
