@@ -7,6 +7,7 @@ module leg_book (
   input  logic [127:0] word,              // bits [127:84] are reserved
   // verilator lint_on UNUSEDSIGNAL
   output logic         take,
+  output logic         grant_wait,        // head update held for the grant stage, pair not locked
   input  logic [127:0] lock,
   input  logic         lock_any,
   input  logic         grant_valid,       // candidate in the grant stage
@@ -87,6 +88,18 @@ module leg_book (
   assign pair_granting = grant_valid & (|grant_match);
   assign commit_take   = commit_request & ~reserved_hold;
   assign update_hold   = pair_locked | pair_granting | commit_take | map_busy | reserved_hold;
+
+  // GRANT-STAGE WAIT
+  // Issue stops while the head update waits for a grant-stage candidate on an unlocked pair. Refused candidates
+  // of that pair otherwise return to the grant stage in every cycle and hold the update without end (with a
+  // shift flag set, the held word is the one that clears it). The lock case is left out, since the release ends it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_wait <= 1'b0;
+    end else begin
+      grant_wait <= word_valid & synced & is_update & pair_granting & ~pair_locked;
+    end
+  end
 
   // DECISION
   always_comb begin
