@@ -982,11 +982,28 @@ package leg_matcher_ref_pkg;
       return apply_reported(target);
     endfunction
 
+    // The book after a hypothesis: its alternatives, its prefix of the leg words, then its walk
+    function leg_book book_after(walk_hypothesis hypothesis, int prefix);
+      leg_book result;
+      int unsigned ignored;
+      result = book.copy();
+      apply_alternatives(result, hypothesis.alternatives);
+      for (int i = 0; i < prefix; i++) begin
+        void'(result.apply(words[i].word));
+      end
+      ignored = apply_walk(result, hypothesis);
+      return result;
+    endfunction
+
     function void close_walk();
       walk_hypothesis chosen;
       walk_hypothesis other;
+      walk_hypothesis kept [$];
       bit exact;
-      int resolved [$];
+      int relevant [$];
+      uncertain_level_t fresh [$];
+      bit fresh_index [512];
+      leg_book chosen_book;
       strategy_record strategy;
       chosen = null;
       other = null;
@@ -1005,6 +1022,10 @@ package leg_matcher_ref_pkg;
       end
       foreach (hypotheses[h]) begin
         if (hypotheses[h].walk.steps.size() == walk_reports || !exact) begin
+          if (hypotheses[h].prefix > walk_cap) begin
+            hypotheses[h].prefix = walk_cap;
+          end
+          kept.push_back(hypotheses[h]);
           if (chosen == null || hypotheses[h].prefix > chosen.prefix
               || (hypotheses[h].prefix == chosen.prefix
                   && $countones(hypotheses[h].alternatives) < $countones(chosen.alternatives))) begin
@@ -1019,13 +1040,6 @@ package leg_matcher_ref_pkg;
       if (trace) begin
         $display("  model cycle %0d: walk of slot %0d closes after %0d reports, %0d words before it (%0d..%0d fit)",
                  now, walk_slot, walk_reports, chosen.prefix, other.prefix, chosen.prefix);
-      end
-
-      if (chosen.prefix > walk_cap) begin
-        chosen.prefix = walk_cap;
-      end
-      if (other.prefix > chosen.prefix) begin
-        other.prefix = chosen.prefix;
       end
 
       // words that may equally have come after the walk
@@ -1054,33 +1068,50 @@ package leg_matcher_ref_pkg;
             end
           end
         end
-        ignored = apply_walk(late, chosen);
-        for (int index = 0; index < 512; index++) begin
-          if (early.price[index] != late.price[index] || early.quantity[index] != late.quantity[index]) begin
-            uncertain_level_t level;
-            forget_uncertain(index);
-            level.index = index;
-            level.price = early.price[index];
-            level.quantity = early.quantity[index];
-            uncertain.push_back(level);
+      end
+
+      // levels whose contents differ between the surviving orders, each after its own walk and the chosen
+      // prefix, so that a word the chosen order applies before the walk does not settle them
+      chosen_book = book_after(chosen, chosen.prefix);
+      for (int i = 0; i < 512; i++) begin
+        fresh_index[i] = 0;
+      end
+      foreach (kept[h]) begin
+        if (kept[h] != chosen) begin
+          leg_book alternative;
+          alternative = book_after(kept[h], kept[h].prefix);
+          for (int i = kept[h].prefix; i < chosen.prefix; i++) begin
+            void'(alternative.apply(words[i].word));
+          end
+          for (int index = 0; index < 512; index++) begin
+            if (!fresh_index[index] && (alternative.price[index] != chosen_book.price[index]
+                                        || alternative.quantity[index] != chosen_book.quantity[index])) begin
+              uncertain_level_t level;
+              level.index = index;
+              level.price = alternative.price[index];
+              level.quantity = alternative.quantity[index];
+              fresh.push_back(level);
+              fresh_index[index] = 1;
+            end
           end
         end
       end
 
-      // uncertain levels: taken at their alternative, or settled by what the walk read
-      foreach (walk_relevant[r]) begin
-        if (chosen.alternatives[r] || chosen.walk.visited[uncertain[walk_relevant[r]].index]) begin
-          resolved.push_back(walk_relevant[r]);
-        end
-      end
+      // the relevant levels are replaced by what the surviving orders leave
       apply_alternatives(book, chosen.alternatives);
-      resolved.sort();
-      for (int i = resolved.size() - 1; i >= 0; i--) begin
-        uncertain.delete(resolved[i]);
+      relevant = walk_relevant;
+      relevant.sort();
+      for (int i = relevant.size() - 1; i >= 0; i--) begin
+        uncertain.delete(relevant[i]);
       end
+      walk_relevant.delete();
 
       apply_words(chosen.prefix);
       finish_walk(apply_walk(book, chosen));
+      foreach (fresh[f]) begin
+        forget_uncertain(fresh[f].index);
+        uncertain.push_back(fresh[f]);
+      end
     endfunction
 
     function void finish_walk(int unsigned remaining);
@@ -1218,6 +1249,62 @@ package leg_matcher_ref_pkg;
         error($sformatf("cancel answer %s, expected %s", describe_report(received), describe_report(expected)));
       end
       counters[(received.kind == 3'(REPORT_CANCEL_ACK)) ? CANCELS : CANCEL_REJECTS]++;
+    endfunction
+
+    // RESTING STRATEGIES THAT COULD FILL
+    // Counts them on a copy of the book with every word and the open walk applied, without changing the model.
+    function int fillable_at_rest();
+      leg_book scratch;
+      int result;
+      int walk_remaining;
+      int first;
+      result = 0;
+      walk_remaining = -1;
+      first = 0;
+      if (walk_open && hypotheses.size() > 0) begin
+        walk_hypothesis longest;
+        longest = null;
+        foreach (hypotheses[h]) begin
+          if (longest == null || hypotheses[h].prefix > longest.prefix) begin
+            longest = hypotheses[h];
+          end
+        end
+        first = (longest.prefix < walk_cap) ? longest.prefix : walk_cap;
+        scratch = book_after(longest, first);
+      end else begin
+        scratch = book.copy();
+        if (walk_open) begin
+          first = (walk_fallback_prefix < walk_cap) ? walk_fallback_prefix : walk_cap;
+          for (int i = 0; i < first; i++) begin
+            void'(scratch.apply(words[i].word));
+          end
+          void'(apply_reported(scratch));
+        end
+      end
+      if (walk_open && walk_log.size() > 0) begin
+        walk_remaining = walk_log[walk_log.size() - 1].remaining;
+      end
+      for (int i = first; i < words.size(); i++) begin
+        void'(scratch.apply(words[i].word));
+      end
+      for (int s = 0; s < 256; s++) begin
+        if (slots[s] != null) begin
+          walk_result walk;
+          int unsigned saved;
+          saved = slots[s].remaining;
+          if (walk_open && !walk_detached && s == walk_slot && walk_remaining >= 0) begin
+            slots[s].remaining = walk_remaining;
+          end
+          if (slots[s].remaining != 0) begin
+            walk = simulate_walk(scratch.copy(), slots[s], 16'd0);
+            if (walk.granted && walk.steps.size() > 0) begin
+              result++;
+            end
+          end
+          slots[s].remaining = saved;
+        end
+      end
+      return result;
     endfunction
 
     // DRAIN

@@ -127,6 +127,9 @@ module leg_matcher_tb;
   longint last_report_cycle;
   longint fill_reports_received;
 
+  // Three granted walks of 13 steps of up to 61 cycles, behind a pick that passes 256 slots of two passes each
+  localparam int REST_BOUND = 4000;
+
   // reset windows
   longint core_fall;
   longint core_rise;
@@ -878,6 +881,12 @@ module leg_matcher_tb;
   task automatic drain_and_check(string label);
     longint values [COUNTERS];
     wait_idle(150, 40000);
+    // A walk and the issue of its competitors run on without a report, so a strategy that the model finds
+    // marketable may still be granted. Quiet is taken only after REST_BOUND cycles without a report or leg word.
+    while (reference.fillable_at_rest() > 0
+           && cycle - ((last_report_cycle > leg_last_cycle) ? last_report_cycle : leg_last_cycle) < REST_BOUND) begin
+      wait_idle(50, 40000);
+    end
     reference.drain(cycle);
     read_settled_counters(values);
     reference.check_counters(values);
