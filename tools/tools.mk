@@ -23,6 +23,8 @@ EQUIV_RUN = $(EQUIV_EXE) --config
 # Netlists run from X with the kit's cell models and no specify blocks.
 SIM_EXE := poppy
 SIM_NETLIST_RUN = $(SIM_EXE) sim -nospecify --threads 8 --top
+# The RTL runs in four states with the kit's cell models for its clock gates.
+SIM_RTL_RUN = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads 4 --top
 
 # PICTURES
 # The router draws no picture, so the layout is drawn by OpenROAD from the DEF.
