@@ -11,7 +11,7 @@ THREADS ?= 8
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: all test ci ci-function ci-early signoff signoff-command bench
+.PHONY: all test ci ci-function ci-early signoff signoff-command bench check-reset check-reset-selftest
 
 # FUNCTION
 bench:
@@ -19,6 +19,20 @@ bench:
 
 ci-function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+# FOUR-STATE RESET
+# No control output may be unknown from the eighth cycle of reset on, in the RTL and in the final netlist.
+XCHECK_DIR = $(abspath $(BUILD))/xcheck
+XCHECK = $(PYTHON) scripts/reset_xcheck.py --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --simulate "$(SIM_RTL_RUN)"
+
+check-reset:
+	$(XCHECK) --work $(XCHECK_DIR)/rtl
+	$(XCHECK) --work $(XCHECK_DIR)/netlist --netlist $(FINAL_DIR)/leg_matcher.v
+
+# A copy whose series-map sweep counter has no reset must fail.
+check-reset-selftest:
+	$(XCHECK) --work $(XCHECK_DIR)/lost --lose-reset > $(XCHECK_DIR)_lost.log 2>&1; test $$? -eq 1
+	grep "XCHECK FAIL" $(XCHECK_DIR)_lost.log
 
 # PLACED DESIGN
 ci-early: $(PLACED_DEF)
@@ -31,7 +45,8 @@ test ci:
 # SIGN-OFF
 # The command first, then the project's own checks of what it does not measure.
 signoff: final handoff
-	scripts/run_checks.sh signoff-command check-slvt check-scan check-scan-selftest check-slvt-selftest report-clocks
+	scripts/run_checks.sh signoff-command check-slvt check-scan check-reset report-clocks \
+		check-scan-selftest check-slvt-selftest check-reset-selftest
 
 signoff-command:
 	signoff run $(CONFIG) -j 4
