@@ -6,9 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M5 crosses the macros' M4 supply pins, M6 and M8 run east-west, M7 joins them, and M9 carries the block pins
-# at the 25 um spacing that puts a strap of each rail under every bump of a 50 um plan. M8 and M9 carry no
-# signals, so they are dense and wide: the drop from the bump points along M9 and M8 was the largest share of
-# the static drop with the first, sparser upper grid.
+# at the 25 um spacing that puts a strap of each rail under every bump of a 50 um plan. M8 carries no signals,
+# so it is dense: the drop from the bump points along M9 and M8 was the largest share of the static drop with
+# the first, sparser upper grid. An M9 strap may be at most 2 um wide, so each is 1.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 17.0 -pitch 50.0 -offset 7.8
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 23.2 -pitch 50.0 -offset 10.9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
