@@ -1,0 +1,32 @@
+Runs
+====
+
+Every run is of the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup
+uncertainty, hold at the fast corner (FF) with 8 ps. Placed figures use ideal clocks and the placer's wire
+estimate. Final figures use the router's extraction, and the rows marked sign-off come from
+``signoff run --only slack,electrical,clocks`` on the final DEF; the rows marked whole are runs of the whole
+command, and their DRC column is the deck's count of judged markers. Overflow is that of the flow's own global route.
+Area is the synthesized cell area including the macros.
+
+=====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
+run    LANES   stage        WNS (ps)   TNS (ps)  hold      overflow  DRC       cells  area (um2)   record
+                                                 (ps)
+=====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
+R1     4       placement    -30.0      -113      n/a       785 (1)   n/a       72.7k  18,839       `first_placement`_
+R2     4       final        +68.6      0         +6.6      7         0         72.2k  18,861       `grid_drop`_
+R3     4       final        +68.7      0         +16.4     7         0         72.2k  18,861       `grid_drop`_
+R3     4       sign-off     +75.7      0         +14.8     7         0         72.2k  18,861       `grid_drop`_
+R7     2       placement    -23.3      -33.6     n/a       59        n/a       69.3k  15,429       `two_lanes`_
+R7     2       final        +77.5      0         +9.6      59        0         69.3k  15,429       `two_lanes`_
+R7     2       sign-off     +82.1      0         +12.3     59        0         69.3k  15,429       `two_lanes`_
+S1     2       whole        +61.6      0         +15.9     n/a       12        68.1k  15,429       `first_signoff`_
+S2     2       whole        +57.6      0         +16.6     n/a       0         68.1k  15,429       `first_signoff`_
+=====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
+
+(1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
+route uses 0.25.
+
+.. _first_placement: first_placement.rst
+.. _grid_drop: grid_drop.rst
+.. _two_lanes: two_lanes.rst
+.. _first_signoff: first_signoff.rst
