@@ -81,7 +81,8 @@ transfer, and minor otherwise.
      - Readies are cleared from an earlier synchronizer stage than the logic. ``axi_regs`` learns of a core reset
        at least one ``axi_clk`` period before ``csr`` is cleared. Reset forces every clock-gate enable. The
        ``axi_clk`` phase comes from a flop on ``axi_clk``.
-     - bench runs ``test=reset_core`` and ``test=reset_axi``, four-state reset simulation (planned)
+     - bench runs ``test=reset_core`` and ``test=reset_axi``, the four-state reset simulation of the RTL and the
+       final netlist (``make check-reset``)
    * - R8
      - The entry word's fields took 130 bits. Ratio -16 gives a division by 16 of a 4-bit magnitude. Negating a
        sell limit of -2^31 overflows.
@@ -95,7 +96,7 @@ transfer, and minor otherwise.
      - The limits add 0.5 mW a macro, so each counts 3 mW. M7 straps join M6 to M8, and sign-off feeds the grid
        from strap points under each bump pad. The slice keeps the whole 3% of drop, because it is one level and
        the drop is measured from the bumps.
-     - sign-off power and IR drop checks, first on the placed database with estimated power (planned)
+     - sign-off power and IR drop checks of runs S1 and S2 (*Runs*), 1.79% on the 1.8 um straps
    * - S1
      - The report's stamp of the triggering update had no storage in the pipeline.
      - minor
@@ -126,7 +127,7 @@ transfer, and minor otherwise.
      - That a flat layout takes minutes rests on the router's documentation only.
      - minor
      - None. The first placement measures it.
-     - first placement run (planned)
+     - run R7, synthesis to GDS of the two-lane design in about three minutes (*Runs*)
    * - C1
      - During a walk the north book sends an update with the old count. It is held, then dropped. The north book
        later applies our fill but sends nothing more, so the side keeps a stale copy for good.

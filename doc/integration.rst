@@ -119,7 +119,7 @@ Scan
 Power
 -----
 
-- The block's supply pins are its M9 straps, seven of VDD and seven of VSS, 8 um wide and 50 um apart for
+- The block's supply pins are its M9 straps, seven of VDD and seven of VSS, 1.8 um wide and 50 um apart for
   each rail. Their positions are in *Leg matcher plan*, section Power grid.
 - The grid inside the block is designed to be fed from the chip's bumps directly above it, one bump of each rail
   over each of its straps, in two rows. The chip's bump plan must place the slice's bumps so.
@@ -128,19 +128,17 @@ Power
 - The block takes the whole static drop limit of 3% on each rail, measured from the bumps. This holds only
   because no chip-level grid stands between the bumps and the block. A chip grid that fed the block through its
   own straps would need a share of the 3%, and the block's grid would then have to be checked against the rest.
-- Each SRAM counts 3 mW, so the 8 macros of ``LANES = 2`` count 24.4 mW. The grid was sized against a
-  vectorless estimate of 122 mW for the placed design at ``LANES = 4``, well above the 50 mW of the plan. These
-  figures rest on the SRAMs' typical Liberty and on vectorless or planned logic power, and are estimates until
-  sign-off measures power with the workload's activity.
+- Each SRAM counts 3.05 mW, so the 8 macros of ``LANES = 2`` count 24.4 mW. The grid was sized against a
+  vectorless estimate of 122 mW for the placed design at ``LANES = 4``, well above the 50 mW of the plan.
+- Sign-off run S2 measured 43.8 mW with the workload's activity and a static drop of 1.79% (12.6 mV). The SRAMs'
+  share of both rests on their typical Liberty and the 0.5 mW that the limits add, so it is an estimate.
 
 Not yet delivered
 -----------------
 
-- The views built so far come from the first layout at ``LANES = 2``, in an outline that is not yet frozen. Its
-  placement reached 57.9% of the core against the planned 52%, so the outline may still change at RTL freeze,
-  and the pin positions with it.
-- The ECO, and the hand-off of its database, are not written yet. Until they are, ``make handoff`` takes the
-  frozen database.
-- The block is not signed off. Every power, drop and timing figure in these notes comes from the plan, from
-  synthesis or from the flow's own analysis, and is an estimate.
+- The views come from the frozen layout (die 346.14 x 88.29 um, core 343.98 x 86.13 um), which passed sign-off
+  on the kit as installed in run S2. The outline, the pin positions and the macro placement are frozen with the
+  RTL.
+- The kit-update ECO, and the hand-off of its database, are not written yet. Until they are, ``make handoff``
+  takes the frozen database, which is not signed off on the updated kit.
 - The chain order and inversions are not yet written out for the chip's test program, apart from the netlist.

@@ -28,19 +28,22 @@ The parameter ``LANES`` sets the number of leg lanes, from 2 to 4. Each lane hol
 - Each lane adds or removes two macros, so the slice has 4 + 2 x ``LANES`` macros.
 
 ``LANES`` is set after the first synthesis to come nearest to the estimate of 50,000 instances. The first
-synthesis gave these figures at the SS corner:
+synthesis, and a synthesis of the frozen RTL at each lane count, gave these figures at the SS corner (cells
+include the macros):
 
-======  =========  =========  ==========================
-LANES   cells      registers  area with macros (um2)
-======  =========  =========  ==========================
-4       72,231     15,643     18,861
-3       71,032     15,071     17,206
-2       70,137     13,939     15,491
-======  =========  =========  ==========================
+======  =========  =========  ==========  =========  =========  ==========
+\       first synthesis                         frozen RTL
+------  --------------------------------  --------------------------------
+LANES   cells      registers  area (um2)  cells      registers  area (um2)
+======  =========  =========  ==========  =========  =========  ==========
+4       72,231     15,643     18,861      74,531     15,644     19,046
+3       71,032     15,071     17,206      73,067     15,072     17,391
+2       70,137     13,939     15,491      68,140     13,940     15,328
+======  =========  =========  ==========  =========  =========  ==========
 
-A lane costs only about 1,000 cells, so no value of ``LANES`` comes near 50,000. We set ``LANES = 2``, the
-nearest, which gives 8 macros. A strategy with three or four used legs then takes two passes, and one with one or
-two legs takes one.
+A lane costs 1,000 to 5,000 cells and most of the size is control state, so no value of ``LANES`` comes near
+50,000. We set ``LANES = 2``, the nearest, which gives 8 macros. A strategy with three or four used legs then
+takes two passes, and one with one or two legs takes one.
 
 Units
 -----
@@ -404,9 +407,13 @@ total                               12     8,929.6
   runs from (1.08, 1.08) to (345.06, 87.21).
 - At ``LANES = 4`` this outline is too small. Synthesis gave 9,931 um2 of cells, 11,200 after the scan swap,
   and placement reached 70.4% of the core.
-- At ``LANES = 2`` the slice has 8 macros, 6 x 702.24 + 351.12 + 1,556.10 = 6,120.7 um2. Placement in this
-  outline reached 57.9% of the core. At 52% the core would need 29,627 x 57.9 / 52 = 32,990 um2, about
-  363 x 90.8 um at 4:1. The outline is fixed at RTL freeze from the placed area.
+- At ``LANES = 2`` the slice has 8 macros, 6 x 702.24 + 351.12 + 1,556.10 = 6,120.7 um2. The frozen RTL
+  synthesizes to 15,327.8 um2 with the macros, 51.7% of the core. At exactly 52% the core would be 29,477 um2, or
+  85.85 x 343.4 um at 4:1, which is 318 rows. We keep 319 rows and the width above, which hold the pins, the macro
+  row and the grid as built, at 0.3 points under the 52% starting utilization.
+- Placement, the scan swap, the clock trees and repair take the core to 62.6% (run S2), under the 70% that the
+  kit update leaves room for.
+- The outline is frozen with the RTL: die 346.14 x 88.29 um, core 343.98 x 86.13 um.
 
 Macro row
 ~~~~~~~~~
@@ -487,17 +494,22 @@ M5     north-south  0.12        5.4         crosses the macros' M4 supply pins, 
 M6     east-west    0.288       5.4
 M7     north-south  0.544       10.8        joins M6 to M8, which both run east-west
 M8     east-west    1.6         10.8
-M9     north-south  8.0         50 a rail   block pins, VSS 25 um from VDD
+M9     north-south  1.8         50 a rail   block pins, VSS 25 um from VDD
 =====  ===========  ==========  ==========  ============================================================
 
 - Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The M6 to M7 vias use a cut pitch of
   0.078 um and the M8 to M9 vias 0.114 um, which the kit's spacing rules need.
 - The macros connect through their own grid from M4 to M5, with a 2 um halo.
-- The M9 straps are centered at x = 12.08 + 50k um for VSS and 37.08 + 50k um for VDD, k = 0 to 6, one strap
-  of each rail under every bump of a 50 um bump plan.
+- The M9 straps are centered at x = 11.98 + 50k um for VSS and 36.98 + 50k um for VDD, k = 0 to 6, one strap
+  of each rail under every bump of a 50 um bump plan. The sign-off feed points at x = 12.08 + 50k and
+  37.08 + 50k um lie on these straps.
 - We first drew M7 and M8 on a 21.6 um pitch and M9 1.6 um wide. The flow's own vectorless drop analysis of the
   placed design at ``LANES = 4`` then gave 6.5%, most of it in the feed along M9 and M8 from the bump points.
-  The wider M9 and the closer M8 and M7 straps brought the same analysis to 2.5% on VDD and 2.3% on VSS.
+  M9 straps 8 um wide and the closer M8 and M7 straps brought the same analysis to 2.5% on VDD and 2.3% on VSS
+  (run R3).
+- The kit's DRC rule M9.W.5 allows M9 at most 2 um wide. The first whole sign-off run failed DRC on it with 12
+  markers, all on the 8 um straps, so the straps are now 1.8 um wide at the same centres. That run's static drop
+  was 1.11% with the 8 um straps, and the next one, S2, measured 1.79% with the 1.8 um straps.
 - Sign-off feeds the grid at the M9 strap points under each bump pad.
 
 Budgets
@@ -542,8 +554,8 @@ register's setup, and 518 ps covers the report register's clock-to-output and it
 Cells and macros
 ~~~~~~~~~~~~~~~~
 
-- We estimated about 50,000 instances. The first synthesis gave 70,137 at ``LANES = 2``, 40% above it
-  (see `Lanes`_). The sign-off limits take 100,000 as the planned size, and their bar of 1.5 times that,
+- We estimated about 50,000 instances. The first synthesis gave 70,137 at ``LANES = 2``, 40% above it, and the
+  frozen RTL gives 68,140 (see `Lanes`_). The sign-off limits take 100,000 as the planned size, and their bar of 1.5 times that,
   150,000, still holds.
 - 8 macros at ``LANES = 2``.
 - SLVT cells at most 32% of instances, counted by our own script. Flops and clock cells are LVT.
@@ -687,6 +699,8 @@ run                          covers
                              HALT, CLEAR, malformed leg words, the rate of CYCLE
 ``test=random +seed=1`` and  random mixes of updates, entries and cancels, north-book delays of 2 to 80
 ``test=random +seed=2``      cycles, report stalls, HALT and counter reads, with a drain after each round
+``test=sweeps``              on every pair a dropped word 13 counts ahead (gap 243) and every level emptied by
+                             commits, the rotating pick order under HALT, a second cancel that waits for a walk
 ===========================  =============================================================================
 
 At every drain the testbench checks that no resting strategy could fill, and reads the counters. ENTRIES,
