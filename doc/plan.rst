@@ -414,6 +414,7 @@ total                               12     8,929.6
 - Placement, the scan swap, the clock trees and repair take the core to 62.6% (run S2), under the 70% that the
   kit update leaves room for.
 - The outline is frozen with the RTL: die 346.14 x 88.29 um, core 343.98 x 86.13 um.
+- The RTL is frozen at commit a040819. A later change needs a reason from a report, a review or a failing test.
 
 Macro row
 ~~~~~~~~~

@@ -49,8 +49,8 @@ Notes the command printed on S2 that bear on the result:
 - The SRAMs have typical timing views only, so paths through them are estimates, and their power is Liberty's
   plus the 0.5 mW a macro that the limits add.
 - One compare point of the RTL check (``u_eval_sum.passed``) rests on 20,000 random cycles, not on a proof.
-- Five mutants survive within the bars (30 of 30 and 17 of 20 caught): a pick-order constant in
-  ``candidate_pipe`` (line 321), the remaining-quantity buffer's apply term in ``strategy_book`` (line 455), a
+- Five mutants survive within the bars (30 of 30 and 17 of 20 caught): a stage index of the leg-bus stale
+  check in ``candidate_pipe`` (line 321), the remaining-quantity buffer's apply term in ``strategy_book`` (line 455), a
   clock-gate enable of lane 0, a redundant reset of the commit counts and bit 26 of CYCLE. The first two still
   need better tests.
 

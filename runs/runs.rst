@@ -21,6 +21,7 @@ R7     2       final        +77.5      0         +9.6      59        0         6
 R7     2       sign-off     +82.1      0         +12.3     59        0         69.3k  15,429       `two_lanes`_
 S1     2       whole        +61.6      0         +15.9     n/a       12        68.1k  15,429       `first_signoff`_
 S2     2       whole        +57.6      0         +16.6     n/a       0         68.1k  15,429       `first_signoff`_
+R8     2       final        +51.5      0         +11.4     57        0         68.1k  15,328       `final_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -30,3 +31,4 @@ route uses 0.25.
 .. _grid_drop: grid_drop.rst
 .. _two_lanes: two_lanes.rst
 .. _first_signoff: first_signoff.rst
+.. _final_layout: final_layout.rst

@@ -66,5 +66,21 @@ ASAP7 platform, and the four tools that tools/README.rst lists. `build/` is made
 - `LANES = 2`. The first synthesis gave 72,231 cells at four lanes, 71,032 at three and 70,137 at two, and two
   lanes come nearest the estimate of 50,000 (runs/first_placement.rst). Strategies of three or four legs take two
   evaluation passes.
-- The outline is 4:1, core 343.98 x 86.13 um (die 346.14 x 88.29 um). At two lanes the synthesized area gives
-  52.5% of the core at the floorplan.
+- The outline is 4:1, core 343.98 x 86.13 um (die 346.14 x 88.29 um), 319 rows. The frozen RTL synthesizes to
+  15,327.8 um2 with its macros, 51.7% of the core at the floorplan; exactly 52% would take one row less.
+
+## RTL freeze
+
+The RTL is frozen at commit a040819 (the grant-wait issue hold), and the outline, pins, macro placement and grid
+with it. rtl/ has not changed since. A later RTL change needs a reason from a report, a review or a failing test.
+
+## Open
+
+- The kit-update ECO and its sign-off are not written yet.
+- Hold repair adds about 16,000 buffers at a 20 ps margin (runs/two_lanes.rst), which has not been traced to its
+  paths.
+- The SRAMs have typical views only, so their paths, power and drop are estimates.
+- The instance count, 68,140 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count.
+- Mutants 3 (a stage index of the leg-bus stale check in `candidate_pipe`) and 104 (the quantity buffer's apply
+  term in `strategy_book`) survive the bench and still need better tests.
+- One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
