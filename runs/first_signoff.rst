@@ -1,5 +1,5 @@
-Whole sign-off runs (S1, S2)
-============================
+Whole sign-off runs (S1, S2, S3)
+================================
 
 S1 was the first run of the whole sign-off command on a GDS of the two-lane design (34 min at four cores). It
 passed 24 checks and failed five::
@@ -53,5 +53,11 @@ Notes the command printed on S2 that bear on the result:
   check in ``candidate_pipe`` (line 321), the remaining-quantity buffer's apply term in ``strategy_book`` (line 455), a
   clock-gate enable of lane 0, a redundant reset of the commit counts and bit 26 of CYCLE. The first two still
   need better tests.
+
+S3 repeated the whole command with ``--record`` on a layout rebuilt from a clean build folder by ``make``, on the
+same RTL and scripts (72 min at four cores beside other runs). It passed with the same 28 checks, wrote figures
+equal to S2's into runs/signoff.csv, left the same five survivors, and the own checks of ``make signoff`` passed
+(SLVT 2.39%, 16 chains of 13,940 flops shifted, four-state reset on the RTL and the netlist, and their
+self-tests).
 
 summary.txt beside this file holds the command's printed result of S2.

@@ -21,6 +21,7 @@ R7     2       final        +77.5      0         +9.6      59        0         6
 R7     2       sign-off     +82.1      0         +12.3     59        0         69.3k  15,429       `two_lanes`_
 S1     2       whole        +61.6      0         +15.9     n/a       12        68.1k  15,429       `first_signoff`_
 S2     2       whole        +57.6      0         +16.6     n/a       0         68.1k  15,429       `first_signoff`_
+S3     2       whole        +57.6      0         +16.6     n/a       0         68.1k  15,429       `first_signoff`_
 R8     2       final        +51.5      0         +11.4     57        0         68.1k  15,328       `final_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
