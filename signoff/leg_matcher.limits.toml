@@ -85,3 +85,7 @@ min = 950
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 14
+
+[[goal]]                         # the outline fixed at RTL freeze: die 346.14 x 88.29 um
+figure = "die_area_um2"
+max = 30561
