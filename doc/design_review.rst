@@ -179,21 +179,22 @@ transfer, and minor otherwise.
      - serious
      - The north book applies every report sent before the reset, those in the gateway included, before it
        zeroes its counts.
-     - model runs ``messages`` and ``messages_no_GATEWAY_DRAIN``, bench run with a core reset while a FILL
-       report is between the slice and the north book (planned)
+     - model runs ``messages`` and ``messages_no_GATEWAY_DRAIN``, bench run ``test=reset_core`` (a core reset
+       while a FILL report waits in the gateway)
    * - M2
      - A walk's commit write waits in a lane queue that is not full, while strategies refused on the locked pair
        keep that lane reading the same side in every cycle. The write never lands, so the walk never releases,
        and the refused strategies keep spinning.
      - critical
      - A queue head that has waited 8 cycles is forced like a full queue, unless the read is reserved.
-     - model runs ``pipeline_spin`` and ``pipeline_spin_no_LAND``, bench run with ten strategies reading one
-       side while one update waits alone in the queue (planned)
+     - model runs ``pipeline_spin`` and ``pipeline_spin_no_LAND``, bench run ``test=lock_races`` (a commit
+       write alone in its queue while ten refused strategies read its side)
    * - M3
      - Nine or more strategies on one pair are refused and reissued, so one of them is in the grant stage in
        every cycle, and ``leg_rx`` holds an update on that pair for good. After a word with last = 0 the
        strategies are refused as shifting, and the word that would end the shift is the one held.
      - critical
      - Issue picks nothing while the head word of ``leg_rx`` is held only for the candidate in the grant stage.
-     - model runs ``pipeline_spin`` and ``pipeline_spin_no_RX``, bench run with a two-word change on a pair used
-       by ten resting strategies (planned)
+     - model runs ``pipeline_spin`` and ``pipeline_spin_no_RX``, bench run ``test=lock_races`` (a two-word
+       change under ten and twelve refused strategies), which fails with twelve: the closing word is held 10
+       cycles against the 8 of the specification

@@ -684,11 +684,17 @@ run                          covers
 ``test=workload``            throughput and latency figures, activity for power, no fill in a set that must
                              not fill
 ``test=reset_core``          four core resets at both ``clk`` phases of an ``axi_clk`` period with every
-                             valid high and AXI traffic running, the sync sequence, UPD_UNSYNCED
+                             valid high and AXI traffic running, the sync sequence, UPD_UNSYNCED, a core
+                             reset while a FILL report waits in the gateway (M1)
 ``test=reset_axi``           four AXI resets at both phases with core traffic running
 ``test=lock_races``          an update at each offset from four cycles before to one after a grant, a
-                             shift with a pause, ten strategies spinning on a locked pair during two walks,
-                             200 back-to-back updates with mixed-side strategies and a walk
+                             better level added at each offset from the pick to one after the grant with
+                             other candidates in the stages around it, a shift with a pause, ten
+                             strategies spinning on a locked pair during two walks, 200 back-to-back
+                             updates with mixed-side strategies and a walk, a commit write alone in its
+                             queue while ten refused strategies read its side (M2), remaining quantities
+                             meeting a full buffer, a two-word change under ten and twelve refused
+                             strategies (M3)
 ``test=walk_cases``          walker leftovers, zero-size steps, limit stops, duplicate legs, marketable
                              entries, old-count updates and the resend, a rewrite with a smaller word
 ``test=slot_races``          a cancel at each offset from ten cycles before to three after a grant, a full

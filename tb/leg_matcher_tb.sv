@@ -130,6 +130,14 @@ module leg_matcher_tb;
   // Three granted walks of 13 steps of up to 61 cycles, behind a pick that passes 256 slots of two passes each
   localparam int REST_BOUND = 4000;
 
+  // A commit write is decoded before its report is queued, and the report leaves two edges later at the
+  // earliest. Alone in its queue it is forced after 8 cycles of waiting, the walk releases in the next cycle,
+  // and a refused two-pass strategy reaches the grant stage within two more.
+  localparam int LONE_WRITE_BOUND = 11;
+
+  // A word held only for the candidate in the grant stage is decided within eight cycles
+  localparam int HELD_WORD_BOUND = 8;
+
   // reset windows
   longint core_fall;
   longint core_rise;

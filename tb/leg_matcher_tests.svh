@@ -339,6 +339,273 @@
     drain_and_check("workload latency");
   endtask
 
+  function automatic longint first_grant(int unsigned order_id);
+    return grant_of(first_fill_stamp[order_id]);
+  endfunction
+
+  // STALE MARK AT EVERY STAGE
+  // The late update adds a better level on the sell leg, so a candidate that missed its stale mark keeps the
+  // level it looked up and fills 8 at 50, while one that sees the update fills 3 at 52 first. The update is
+  // decoded from the pick (offset -9) to one cycle after the grant. Four strategies on the other side of the
+  // buy leg's series, entered after the target and failing for an empty side, are picked right behind it, so
+  // the stages around the target hold other candidates and a mark taken from the wrong stage shows.
+  task automatic stale_stage_sweep(int grant_delay);
+    int a = 40;
+    int b = 41;
+    cancel_everything();
+    for (int offset = -9; offset <= 1; offset++) begin
+      strategy_word_t word;
+      strategy_word_t others [4];
+      leg_word_t late;
+      longint due;
+      longint expected_grant;
+      longint grant;
+      int unsigned prices [4];
+      int unsigned quantities [4];
+      prices = '{100, 0, 0, 0};
+      quantities = '{10, 0, 0, 0};
+      north.set_pair(a, 1, prices, quantities);
+      prices = '{0, 50, 49, 48};
+      quantities = '{0, 10, 10, 10};
+      north.set_pair(b, 0, prices, quantities);
+      wait_idle();
+      word = with_leg(with_leg(entry_word(0, 8, 45), 0, 1, a), 1, -1, b);
+      send_strategy(word);
+      foreach (others[i]) begin
+        others[i] = with_leg(entry_word(0, 1, -1000000), i, -1, a);
+        send_strategy(others[i]);
+      end
+      wait_idle();
+      due = schedule(4);
+      expected_grant = due + grant_delay;
+      north.set_level(a, 1, 0, 95, 10, 1, due);
+      north.set_level(b, 0, 0, 52, 3, 1, expected_grant + offset);
+      late = north.outbox[north.outbox.size() - 1];
+      wait_idle();
+      foreach (others[i]) begin
+        send_strategy(cancel_word(answer_slot[others[i].order_id], others[i].order_id));
+      end
+      if (taken_at(late) != expected_grant + offset) begin
+        fail($sformatf("stage sweep offset %0d: the late update was taken at %0d, not %0d", offset, taken_at(late),
+                       expected_grant + offset));
+        continue;
+      end
+      if (!first_fill_stamp.exists(word.order_id)) begin
+        fail($sformatf("stage sweep offset %0d: the strategy did not fill", offset));
+        continue;
+      end
+      grant = first_grant(word.order_id);
+      $display("cycle %0d: stage sweep offset %0d: first fill %0d, grant %0d, first candidate's grant %0d", cycle,
+               offset, first_fill_quantity[word.order_id], grant, expected_grant);
+
+      // decoded before the lookup: seen by the first candidate; up to the cycle before the grant: stale
+      if (offset <= -8 && (first_fill_quantity[word.order_id] != 3 || grant != expected_grant)) begin
+        fail($sformatf("stage sweep offset %0d: the first candidate missed an update decoded before its lookup",
+                       offset));
+      end
+      if (offset > -8 && offset <= -1 && (first_fill_quantity[word.order_id] != 3 || grant <= expected_grant)) begin
+        fail($sformatf("stage sweep offset %0d: the candidate was not refused as stale and evaluated again", offset));
+      end
+      if (offset >= 0 && (first_fill_quantity[word.order_id] != 8 || grant != expected_grant)) begin
+        fail($sformatf("stage sweep offset %0d: the update held at the grant reached the candidate", offset));
+      end
+      remove_if_resting(word.order_id);
+    end
+    drain_and_check("stage sweep");
+  endtask
+
+  // M2 AND THE REMAINING-QUANTITY BUFFER
+  // A two-leg walk on series 0 ask and series 3 bid leaves one commit write alone in each lane's ask queue,
+  // while ten four-leg strategies, all on asks, are refused on the locked series 0 ask and keep both lanes
+  // reading asks in every issue cycle. Each of them then fills one lot and stops on its own one-lot leg, so its
+  // remaining quantity waits in the buffer while the others spin, and the next walk's write meets it there.
+  task automatic age_forced_write();
+    int unsigned prices [4];
+    int unsigned quantities [4];
+    int unsigned spinners [10];
+    strategy_word_t word;
+    strategy_word_t walker;
+    int first_slot;
+    longint baseline [COUNTERS];
+    longint after [COUNTERS];
+    longint report_cycle;
+    longint walker_grant;
+    longint next_grant;
+    int landing;
+    bit ready;
+    cancel_everything();
+    wait_cycles(300);
+    prices = '{100, 101, 102, 103};
+    quantities = '{5, 20, 20, 20};
+    north.set_pair(0, 1, prices, quantities);
+    prices = '{200, 201, 202, 203};
+    quantities = '{20, 20, 20, 20};
+    north.set_pair(1, 1, prices, quantities);
+    prices = '{300, 301, 302, 303};
+    north.set_pair(2, 1, prices, quantities);
+    prices = '{50, 49, 48, 47};
+    quantities = '{100, 100, 100, 100};
+    north.set_pair(3, 0, prices, quantities);
+    for (int i = 0; i < 10; i++) begin
+      prices = '{400, 401, 402, 403};
+      quantities = '{1, 0, 0, 0};
+      north.set_pair(4 + i, 1, prices, quantities);
+    end
+    wait_idle();
+    north.hold = 1;
+
+    // The rotating pick starts above the last slot picked, so the walker takes the slot just above a strategy
+    // evaluated last, and is picked ahead of the ten.
+    word = with_leg(entry_word(0, 1, 1), 0, 1, 15);
+    enter_and_wait(word, first_slot);
+    wait_cycles(40);
+    set_control(32'd1);
+    walker = with_leg(with_leg(entry_word(0, 5, 50), 0, 1, 0), 1, -1, 3);
+    send_strategy(walker);
+    for (int i = 0; i < 10; i++) begin
+      word = entry_word(0, 3, 1001);
+      word = with_leg(word, 0, 1, 0);
+      word = with_leg(word, 1, 1, 1);
+      word = with_leg(word, 2, 1, 2);
+      word = with_leg(word, 3, 1, 4 + i);
+      spinners[i] = word.order_id;
+      send_strategy(word);
+    end
+    wait_idle();
+    ready = first_slot >= 0 && answer_slot[walker.order_id] == first_slot + 1;
+    foreach (spinners[i]) begin
+      ready &= answer_slot[spinners[i]] == first_slot + 2 + i;
+    end
+    if (!ready) begin
+      fail("M2: the walker and the ten strategies did not take the slots above the last pick");
+    end
+    counter_delta_start(baseline);
+    set_control(32'd0);
+    wait_idle(150, 20000);
+    read_counters(after);
+
+    if (!filled_total.exists(walker.order_id) || filled_total[walker.order_id] != 5
+        || fill_reports_of[walker.order_id] != 1) begin
+      fail("M2: the walker did not fill 5 in one step");
+      return;
+    end
+    report_cycle = last_fill_cycle[walker.order_id];
+    walker_grant = first_grant(walker.order_id);
+    next_grant = -1;
+    foreach (spinners[i]) begin
+      if (!filled_total.exists(spinners[i]) || filled_total[spinners[i]] != 1
+          || fill_reports_of[spinners[i]] != 1) begin
+        fail($sformatf("M2: strategy %0d did not fill exactly one lot after the walk released", i));
+      end else if (next_grant < 0 || first_grant(spinners[i]) < next_grant) begin
+        next_grant = first_grant(spinners[i]);
+      end
+    end
+    if (next_grant < 0) begin
+      fail("M2: the walk never released its lock");
+      return;
+    end
+
+    // release measured by the first grant on the pair after the walk's report
+    landing = int'(next_grant - report_cycle);
+    $display("cycle %0d: M2 walker granted at %0d, report taken at %0d, next grant on the pair at %0d (%0d after)",
+             cycle, walker_grant, report_cycle, next_grant, landing);
+    assert (next_grant > walker_grant && landing <= LONE_WRITE_BOUND)
+    else fail($sformatf("M2: next grant %0d cycles after the walk's report, the bound is %0d", landing,
+                        LONE_WRITE_BOUND));
+    if (after[REFUSED_LOCKED] - baseline[REFUSED_LOCKED] < 10
+        || after[REFUSED_DISPLACED] == baseline[REFUSED_DISPLACED]) begin
+      fail($sformatf("M2: REFUSED_LOCKED rose by %0d and REFUSED_DISPLACED by %0d",
+                     after[REFUSED_LOCKED] - baseline[REFUSED_LOCKED],
+                     after[REFUSED_DISPLACED] - baseline[REFUSED_DISPLACED]));
+    end
+
+    // each remaining quantity must have reached the macro: 3 entered, 1 filled
+    foreach (spinners[i]) begin
+      send_strategy(cancel_word(answer_slot[spinners[i]], spinners[i]));
+    end
+    wait_idle();
+    foreach (spinners[i]) begin
+      if (answer_kind[spinners[i]] != REPORT_CANCEL_ACK || answer_quantity[spinners[i]] != 2) begin
+        fail($sformatf("M2: strategy %0d canceled with answer %0d quantity %0d, expected CANCEL_ACK of 2", i,
+                       answer_kind[spinners[i]], answer_quantity[spinners[i]]));
+      end
+    end
+    north.hold = 0;
+    wait_idle();
+    cancel_everything();
+    drain_and_check("M2 buffer");
+  endtask
+
+  // M3
+  // The first word of a two-word change on the pair makes every strategy on it pending and refused as
+  // shifting. The second word is held while a refused candidate stands in the grant stage. Two filler words
+  // follow it at once, so the second filler's handshake is two cycles after the held word was decided.
+  // A refused strategy is picked again 11 cycles after its last pick, so ten leave one grant stage in 11 free
+  // and only twelve or more hold the word for good when issue does not stop.
+  task automatic held_shift_word(int count, int series, int filler);
+    int unsigned prices [4];
+    int unsigned quantities [4];
+    int unsigned orders [$];
+    leg_word_t closing;
+    leg_word_t behind;
+    longint baseline [COUNTERS];
+    longint after [COUNTERS];
+    longint due;
+    longint decided;
+    int held;
+    prices = '{300, 301, 302, 303};
+    quantities = '{5, 5, 5, 5};
+    north.set_pair(series, 1, prices, quantities);
+    wait_idle();
+    for (int i = 0; i < count; i++) begin
+      strategy_word_t word;
+      word = with_leg(entry_word(0, 1, 250), i % 4, 1, series);
+      orders.push_back(word.order_id);
+      send_strategy(word);
+    end
+    wait_idle();
+    north.hold = 1;
+    counter_delta_start(baseline);
+    due = schedule(4);
+    north.set_level(series, 1, 0, 200, 20, 0, due);
+    north.set_level(series, 1, 1, 300, 5, 1, due + 60);
+    closing = north.outbox[north.outbox.size() - 1];
+    north.set_level(filler, 1, 0, 500 + count, 1, 1, due + 60);
+    north.set_level(filler, 1, 1, 501 + count, 1, 1, due + 60);
+    behind = north.outbox[north.outbox.size() - 1];
+    wait_idle(150, 20000);
+    read_counters(after);
+    if (taken_at(closing) < 0 || taken_at(behind) < 0) begin
+      fail("M3: the closing word or the filler behind it was not taken");
+      return;
+    end
+    decided = taken_at(behind) - 2;
+    held = int'(decided - taken_at(closing));
+    $display("cycle %0d: M3 with %0d strategies: closing word taken at %0d, decided at %0d, held %0d cycles", cycle,
+             count, taken_at(closing), decided, held);
+    assert (held <= HELD_WORD_BOUND)
+    else fail($sformatf("M3 with %0d strategies: the closing word was held %0d cycles, the bound is %0d", count, held,
+                        HELD_WORD_BOUND));
+    if (count >= 11 && held == 0) begin
+      fail("M3: the closing word was never held, so the case did not meet a candidate in the grant stage");
+    end
+    if (after[REFUSED_SHIFTING] - baseline[REFUSED_SHIFTING] < count) begin
+      fail($sformatf("M3: REFUSED_SHIFTING rose by %0d for %0d strategies", after[REFUSED_SHIFTING]
+                     - baseline[REFUSED_SHIFTING], count));
+    end
+    foreach (orders[i]) begin
+      if (!filled_total.exists(orders[i]) || filled_total[orders[i]] != 1) begin
+        fail($sformatf("M3: strategy %0d did not fill after the change", i));
+      end else if (first_grant(orders[i]) <= decided) begin
+        fail($sformatf("M3: strategy %0d granted at %0d, before the closing word was decided", i,
+                       first_grant(orders[i])));
+      end
+    end
+    north.hold = 0;
+    wait_idle();
+    drain_and_check($sformatf("M3 %0d", count));
+  endtask
+
   // R1, C3, C4, C5 AND R5
   task automatic test_lock_races();
     int grant_delay;
@@ -513,6 +780,11 @@
       remove_if_resting(walker.order_id);
       drain_and_check("R5");
     end
+
+    stale_stage_sweep(grant_delay);
+    age_forced_write();
+    held_shift_word(10, 62, 63);
+    held_shift_word(12, 62, 63);
   endtask
 
   // R2, R3, R4, C1 AND OVERWRITES
@@ -1475,12 +1747,7 @@
       core_rise = cycle;
       stream_waiting_first = 1;
 
-      // what the neighbours do after a core reset
-      reference.reset();
-      north.apply_all_fills();
-      north.zero_counts();
-      north.outbox.delete();
-      north.outbox_due.delete();
+      follow_core_reset();
       for (int i = 0; i < 3; i++) begin
         random_update(0, 15);
       end
@@ -1506,10 +1773,81 @@
       align_cycle();
       start_stream();
     end
+    gateway_drain();
     random_traffic(1000, 40, 8, 3, 0);
     stop_stream();
     cancel_everything();
     drain_and_check("core resets");
+  endtask
+
+  // What the neighbours do after a core reset: the north book applies every report the slice sent before it,
+  // those still in the gateway included, then zeroes its counts. Its resends of the old counts are dropped.
+  function automatic void follow_core_reset();
+    reference.reset();
+    north.apply_all_fills();
+    north.zero_counts();
+    north.outbox.delete();
+    north.outbox_due.delete();
+  endfunction
+
+  // M1: a core reset while a FILL report waits in the gateway. The north book's count for the pair and ours
+  // must both restart from 0, so every later update on the pair is applied and the book holds the 6 lots left.
+  task automatic gateway_drain();
+    strategy_word_t first;
+    strategy_word_t probe;
+    int unsigned prices [4];
+    int unsigned quantities [4];
+    longint dropped;
+    longint applied;
+    wait_idle(150, 20000);
+    prices = '{100, 101, 102, 103};
+    quantities = '{10, 10, 10, 10};
+    north.set_pair(20, 1, prices, quantities);
+    wait_idle();
+    north.hold = 1;
+    first = with_leg(entry_word(0, 4, 100), 0, 1, 20);
+    send_strategy(first);
+    wait_idle();
+    if (!filled_total.exists(first.order_id) || filled_total[first.order_id] != 4 || north.fills.size() != 1) begin
+      fail($sformatf("M1: expected one FILL of 4 waiting in the gateway, %0d wait", north.fills.size()));
+    end
+
+    reset_phase(0);
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_rise = -1;
+    $display("cycle %0d: core reset with %0d FILL report in the gateway", cycle, north.fills.size());
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    core_rise = cycle;
+    stream_waiting_first = 1;
+    follow_core_reset();
+    north.hold = 0;
+    north.sync(1);
+    wait_idle(150, 20000);
+    stop_stream();
+    check_status(1);
+    align_cycle();
+
+    // the pair after the resync: 6 lots at 100, count 0 on both sides
+    probe = with_leg(entry_word(0, 20, 100), 0, 1, 20);
+    send_strategy(probe);
+    wait_idle();
+    read_counter(UPD_DROPPED, dropped);
+    read_counter(UPD_APPLIED, applied);
+    $display("cycle %0d: M1 probe filled %0d in %0d reports; since the reset %0d words applied, %0d dropped", cycle,
+             filled_total.exists(probe.order_id) ? filled_total[probe.order_id] : 0,
+             fill_reports_of.exists(probe.order_id) ? fill_reports_of[probe.order_id] : 0, applied, dropped);
+    if (!filled_total.exists(probe.order_id) || filled_total[probe.order_id] != 6
+        || fill_reports_of[probe.order_id] != 1) begin
+      fail("M1: after the resync the probe did not fill the 6 lots the north book holds");
+    end
+    if (dropped != 0 || applied < 512 + 4) begin
+      fail($sformatf("M1: after the resync %0d words were dropped and %0d applied, expected none dropped", dropped,
+                     applied));
+    end
+    remove_if_resting(probe.order_id);
+    start_stream();
   endtask
 
   task automatic test_reset_axi();
