@@ -555,9 +555,40 @@ register's setup, and 518 ps covers the report register's clock-to-output and it
 Cells and macros
 ~~~~~~~~~~~~~~~~
 
-- We estimated about 50,000 instances. The first synthesis gave 70,137 at ``LANES = 2``, 40% above it, and the
-  frozen RTL gives 68,140 (see `Lanes`_). The sign-off limits take 100,000 as the planned size, and their bar of 1.5 times that,
-  150,000, still holds.
+- The planned size is what synthesis gives for the frozen RTL at ``LANES = 2``: 68,140 cells with the 8 macros,
+  13,940 of them registers, 15,327.8 um2 (see `Lanes`_). Our first estimate of 50,000 was 27% short of it. The
+  sign-off limits take 100,000 as the planned size, and their bar of 1.5 times that, 150,000, still holds.
+- The table below gives each unit's share, from a synthesis of the same RTL with every module kept
+  (``make size-by-unit``, which reads the netlist with ``scripts/unit_size.py``). The kept borders cost 5,746
+  cells, so its total is 73,886. The registers are the same 13,940 in both netlists.
+
+  ===================  ======  =========
+  unit                 cells   registers
+  ===================  ======  =========
+  ``leg_book``         15,915  2,769
+  ``depth_walker``     10,147  1,709
+  two ``eval_lane``    8,898   2,016
+  ``series_scan``      8,649   1,055
+  ``candidate_pipe``   8,140   1,044
+  ``strategy_book``    7,650   1,239
+  ``report_tx``        3,645   1,546
+  ``csr``              3,018   676
+  ``eval_sum``         2,912   815
+  ``series_map``       1,254   270
+  ``strat_rx``         909     257
+  ``lock_table``       808     148
+  ``commit``           730     120
+  ``leg_rx``           617     171
+  other units          600     105
+  ===================  ======  =========
+
+- The estimate counted the data paths and took the control state as small. It is not. ``leg_book`` keeps C, the
+  gap and the level flags of all 128 pairs in flops, with a compare and an adder on each pair, ``depth_walker``
+  keeps the levels and sizes of four legs, the lane write queues hold whole 64-bit rows, and ``report_tx`` queues
+  256-bit reports. The registers take 4,065 um2, 44% of the 9,339 um2 of logic cells (the macros take 5,989), and
+  each pair's or slot's state brings its own next-state logic. The outline's estimate of 6,500 um2 of logic was
+  short by the same measure. The function needs all of it, so we neither pad the design nor cut it to meet the
+  estimate.
 - 8 macros at ``LANES = 2``.
 - SLVT cells at most 32% of instances, counted by our own script. Flops and clock cells are LVT.
 
