@@ -330,14 +330,17 @@ Clock trees
 - The trees use LVT buffers only (BUFx4, BUFx8 and BUFx12, with BUFx12 at the root), no inverters, a skew bound of
   25 ps, and the double-spacing rule on the root nets only. The tree builder estimates clock wires on M5.
 - The SRAM clock pins are taken off the tree before it is built. Each SRAM then gets its own BUFx4 leaf buffer,
-  fed from the net above the nearest ungated register leaf of its clock. Hung straight on a register leaf, an
+  fed two levels above the nearest ungated register leaf of its clock. One level above, the SRAMs were clocked
+  about 30 ps after the registers, which with their 50 ps hold time took about four hold buffers an input. Hung straight on a register leaf, an
   SRAM pin slowed the clock edges of that leaf's registers beyond the 60 ps slew limit.
 - The tree builder sets no bound between two clocks, and ``axi_clk``, with about 100 registers, comes out about
   200 ps earlier than ``clk`` at the crossing. A step after the tree adds buffers at the ``axi_clk`` root until
   the mean arrival of the ``axi_clk`` registers is within 12 ps of the ``clk`` registers that exchange data with
   them.
 - After the tree the constraints are read again with propagated clocks, so that the port budgets follow the
-  tree, and timing is repaired with 20 ps of setup and 20 ps of hold margin.
+  tree, and timing is repaired with 20 ps of setup and 14 ps of hold margin. The hold margin is the ECO's 10 ps
+  (see `ECO headroom`_) and what routing takes from the estimate, under 2 ps at nearly every endpoint and up to
+  3 ps more at a few port and SRAM inputs.
 - Each scan port gets its own buffer, and ``scan_en`` gets a buffer tree from repair.
 
 Resets
@@ -367,10 +370,14 @@ Test
 ~~~~
 
 - Full scan in 16 chains. Chain 15 holds every flop clocked from ``axi_clk``. Chains 0 to 14 share the ``clk``
-  flops in 15 horizontal bands of equal count, each running east along the south half of its band and back west
-  along the north half. Shift runs at 10 ns on both clocks.
+  flops in 15 horizontal bands of equal count. Shift runs at 10 ns on both clocks.
 - Every flop is swapped for the scan flop of the same drive and Vt after the floorplan, and the chains are
-  stitched by location after global placement. Synthesis keeps to flops that have a scan twin.
+  stitched by location after global placement, east along the south half of each band and back west along the
+  north half. Synthesis keeps to flops that have a scan twin.
+- Once the clock tree stands, each chain is stitched again with the same flops, leaf by leaf. The leaves follow
+  the band's east and west order, and so do the flops of a leaf. Stitched by location alone, about 2,800 links
+  joined flops on different branches, one of them behind a clock gate, with 12 to 37 ps of skew at FF, and each
+  such link needed hold buffers.
 - Synchronizer stages are stitched next to each other in stage order, so no chain ends on a synchronizer's first
   stage.
 - The kit's scan flop has only an inverted output, so a chain inverts at every stage.
@@ -626,6 +633,11 @@ The frozen design keeps at least 40 ps of setup slack at SS and 10 ps of hold sl
 density under 70%. The raised wire capacitance and the cell swaps of the kit update then fit without moving
 macros, pins or the grid.
 
+- The raised capacitance slows data more than the capture clock on the short paths that bind hold. With the final
+  parasitics scaled by 1.12 on every net, or by 1.06 on data and 1.12 on clock nets as the worst mix, no endpoint
+  within 20 ps of the margin lost more than 1.7 ps, and the worst hold at FF improved. So 10 ps is ample, and the
+  hold margin of the repair need not be larger than the 14 ps above (run H2 in runs/hold_repair.rst).
+
 Verification
 ------------
 
@@ -724,8 +736,9 @@ run                          covers
                              strategies spinning on a locked pair during two walks, 200 back-to-back
                              updates with mixed-side strategies and a walk, a commit write alone in its
                              queue while ten refused strategies read its side (M2), remaining quantities
-                             meeting a full buffer, a two-word change under ten and twelve refused
-                             strategies (M3)
+                             meeting a full buffer, a two-word change under ten to twelve refused one-pass
+                             strategies and under two-pass ones, with the candidates counted that reach the
+                             grant stage while the pair shifts (M3)
 ``test=walk_cases``          walker leftovers, zero-size steps, limit stops, duplicate legs, marketable
                              entries, old-count updates and the resend, a rewrite with a smaller word
 ``test=slot_races``          a cancel at each offset from ten cycles before to three after a grant, a full
@@ -758,6 +771,28 @@ The workload run gives the activity for power and prints two figures:
 
 *Leg matcher design review* names the run that covers each of its cases. The reset runs cover each reset alone
 in mid-traffic and an access in the first cycle after each reset ends.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check draws its mutants from the RTL as written. Three of them survive every run of the
+testbench, and we keep them listed here with the reason why no short test catches them. Each proof that would
+replace them does not finish within its minute on the whole slice.
+
+- Lane 0's clock-gate enable with its ``read_valid`` term stuck at 1 (``eval_lane``). The lane's payload
+  registers then load in every cycle. Each of them is read only in the cycle that its own valid flop marks, and
+  the valid flops are not gated. The write queue takes the reserve flag of a read only when the lane reads, and
+  ``eval_sum`` takes products and words only from lanes whose result is valid. The extra loads therefore never
+  reach a port or a register.
+- The core reset's clear of C with its reset term stuck (``leg_book``). C is read only by the count check of a
+  level update in the synced state and by a commit. After a core reset the slice is unsynced, so no update is
+  applied and every non-empty flag stays clear. Every candidate then fails for an empty leg, so no walk commits
+  before the first sync word, and the sync word sets every C to 0 as the reset does. The bench's case M1 covers
+  that clear by the sync word.
+- Bit 26 of CYCLE stuck at 0 (``csr``). It first rises 2^26 cycles, 74.6 ms, after a core reset. CYCLE has no
+  preload and CLEAR leaves it alone, so a run would need about 25 minutes of simulation at the bench's rate of
+  about 44,000 cycles a second. The rate of CYCLE and its low 16 bits are checked by ``test=registers`` and by
+  the stamp of every FILL report.
 
 Own scripts
 ~~~~~~~~~~~

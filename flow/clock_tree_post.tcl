@@ -22,7 +22,12 @@ foreach entry $::macro_clock_pins {
         if {$best eq "" || $d < $distance} { set best $driver; set distance $d }
     }
     if {$best eq ""} { utl::error FLW 7033 "no leaf net of $port for macro $name" }
+    # One level above the leaf's own input, so that the SRAM, slowed by its clock pin's load, arrives with the
+    # registers rather than after them.
     set parent [[$best findITerm A] getNet]
+    set above ""
+    foreach iterm [$parent getITerms] { if {[$iterm isOutputSignal]} { set above [$iterm getInst] } }
+    if {$above ne "" && [[$above getMaster] getName] in [clock_buffer_masters]} { set parent [[$above findITerm A] getNet] }
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
     set net [odb::dbNet_create $block "macro_clock_$index"]
     $net setSigType CLOCK
@@ -35,6 +40,95 @@ foreach entry $::macro_clock_pins {
     incr index
 }
 global_connect
+
+# SCAN CHAIN ORDER
+# The chains were stitched by location before the tree stood, so neighbours on a chain often hang on different
+# branches, one of them behind a clock gate, and each such link needs hold buffers. Each chain keeps its flops,
+# but is run leaf by leaf, the leaves in the chain's own east and west order.
+source [file join [file dirname [info script]] plan.tcl]
+proc scan_next {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc synchronizer_group {name} {
+    foreach pattern $::plan(synchronizer) {
+        if {[string match $pattern $name]} { return [string range $name 0 [string last . $name]] }
+    }
+    return ""
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set head [[$block findInst "scan_in_${chain}_buffer"] findITerm Y]
+    # the pin behind the last flop, through any buffers that repair put before the scan_out buffer
+    set tail [[$block findInst "scan_out_${chain}_buffer"] findITerm A]
+    while {1} {
+        set driver ""
+        foreach iterm [[$tail getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} break
+        set tail [$driver findITerm A]
+        if {$tail eq "NULL"} { utl::error FLW 7043 "scan_out\[$chain\] is driven through [$driver getName]" }
+    }
+    set flops {}
+    set net [$head getNet]
+    while {[set flop [scan_next $net]] ne ""} {
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {$net ne [$tail getNet]} { utl::error FLW 7040 "scan chain $chain does not end at its scan_out buffer" }
+
+    # units: a synchronizer's stages stay together in their order
+    set units {}
+    set group_of {}
+    foreach flop $flops {
+        set group [synchronizer_group [$flop getName]]
+        if {$group ne "" && [dict exists $group_of $group]} {
+            set index [dict get $group_of $group]
+            lset units $index [concat [lindex $units $index] [list $flop]]
+        } else {
+            if {$group ne ""} { dict set group_of $group [llength $units] }
+            lappend units [list $flop]
+        }
+    }
+
+    # leaves, ordered like the chain: east along the south half, back west along the north half
+    set leaves {}
+    foreach unit $units {
+        dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set placed {}
+    dict for {leaf members} $leaves {
+        set xs 0; set ys 0
+        foreach unit $members { lassign [[lindex $unit 0] getLocation] x y; set xs [expr {$xs + $x}]; set ys [expr {$ys + $y}] }
+        lappend placed [list $members [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
+    }
+    set by_y [lsort -real -index 2 $placed]
+    set half [expr {[llength $by_y] / 2}]
+    set order {}
+    foreach entry [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]] { lappend order [list [lindex $entry 0] increasing] }
+    foreach entry [lsort -real -decreasing -index 1 [lrange $by_y $half end]] { lappend order [list [lindex $entry 0] decreasing] }
+    set ordered {}
+    foreach entry $order {
+        lassign $entry members direction
+        set keyed [lmap unit $members { list $unit [lindex [[lindex $unit 0] getLocation] 0] }]
+        foreach item [lsort -real -$direction -index 1 $keyed] { lappend ordered {*}[lindex $item 0] }
+    }
+    if {[llength $ordered] != [llength $flops]} { utl::error FLW 7041 "scan chain $chain lost flops in reordering" }
+
+    # rewire SI from the scan_in buffer through QN to the scan_out buffer
+    set previous [$head getNet]
+    foreach flop $ordered {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    utl::info FLW 7042 "scan chain $chain: [llength $ordered] flops over [dict size $leaves] clock leaves"
+}
 
 # AXI CLOCK BALANCE
 # axi_clk drives about a hundred registers and clk thousands, so the axi_clk tree comes out far shorter. Buffers

@@ -51,8 +51,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
 	-max_skew 25 -no_inverters -apply_ndr root_only
 export SKIP_CTS_REPAIR_TIMING = 1
-# Routing took about 8 ps of hold from the estimate at the fast corner; 20 ps leaves the 10 ps that the ECO needs.
-export HOLD_SLACK_MARGIN = 20
+# The ECO needs 10 ps of hold at FF. Routing moves nearly every endpoint near the margin by less than 2 ps from
+# the estimate, a few port and SRAM endpoints by up to 3 ps more, hence 14 ps.
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
