@@ -193,20 +193,34 @@ gds: $(FINAL_DIR)/leg_matcher.gds
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session that has only that corner's libraries loaded, from an SDC
-# without driving cells, so the views carry neither the other corner's delays nor the port driver.
+# without driving cells, so the views carry neither the other corner's delays nor the port driver. The source
+# database, its libraries and extraction rules are variables, so that a later build can hand off its own.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+HANDOFF_DB = $(RESULTS_DIR)/6_final.odb
+HANDOFF_GDS = $(FINAL_DIR)/leg_matcher.gds
+HANDOFF_NETLIST = $(FINAL_DIR)/leg_matcher.v
+HANDOFF_SLOW_LIBS = $(SLOW_LIBS)
+HANDOFF_TYPICAL_LIBS = $(TYPICAL_LIBS)
+HANDOFF_FAST_LIBS = $(FAST_LIBS)
+HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEG_ROOT=$(LEG_ROOT) STAGE_DB=$(HANDOFF_DB) \
+	VIEW_RULES=$(HANDOFF_RULES) VIEW_DIR=$(HANDOFF_DIR) $(PNR_RUN)
 handoff: $(FINAL_DIR)/leg_matcher.gds $(FINAL_DIR)/leg_matcher.def
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-		libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEG_ROOT=$(LEG_ROOT) STAGE_DB=$(RESULTS_DIR)/6_final.odb \
-			VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(HANDOFF_DIR) \
-			$(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	for corner in slow typical fast; do \
+		libs="$(HANDOFF_SLOW_LIBS)"; [ $$corner = typical ] && libs="$(HANDOFF_TYPICAL_LIBS)"; \
+		[ $$corner = fast ] && libs="$(HANDOFF_FAST_LIBS)"; \
+		VIEW_CORNER=$$corner VIEW_LIBS="$$libs" $(HANDOFF_VIEW) $(FLOW_DIR)/handoff_views.tcl \
+			> $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/leg_matcher.gds $(HANDOFF_DIR)/leg_matcher.gds
-	cp $(FINAL_DIR)/leg_matcher.v $(HANDOFF_DIR)/leg_matcher.v
+	for mode in func shift; do \
+		VIEW_MODE=$$mode VIEW_LIBS="$(HANDOFF_SLOW_LIBS)" $(HANDOFF_VIEW) $(FLOW_DIR)/handoff_sdc.tcl \
+			> $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/leg_matcher.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/leg_matcher.v
 	ls -l $(HANDOFF_DIR)
 
 # PLACED REPORTS
@@ -239,7 +253,6 @@ report-final: $(FINAL_DIR)/leg_matcher.def
 
 # STATIC IR DROP
 # On the placed database with estimated power at the typical corner, fed from M9 points under the bump plan.
-TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 IR_STAGE ?= 3_place
 ir-drop: $(PLACED_DEF)
 	STAGE_DB=$(RESULTS_DIR)/$(IR_STAGE).odb LEG_ROOT=$(LEG_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

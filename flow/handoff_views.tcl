@@ -6,7 +6,7 @@ read_db $::env(STAGE_DB)
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $folder/leg_matcher_$corner.spef
 
 # CONSTRAINTS
@@ -23,8 +23,7 @@ report_worst_slack -min
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name leg_matcher_$corner $folder/leg_matcher_$corner.lib
 
-# ABSTRACT AND CONSTRAINTS
+# ABSTRACT
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/leg_matcher.lef
-    write_sdc $folder/leg_matcher.sdc
 }
