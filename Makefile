@@ -11,6 +11,7 @@ THREADS ?= 8
 include flow/flow.mk
 include model/model.mk
 include tools/units.mk
+include eco/kit.mk
 
 .PHONY: all test ci ci-function ci-early signoff signoff-command bench check-reset check-reset-selftest
 
