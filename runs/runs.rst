@@ -23,8 +23,8 @@ S1     2       whole        +61.6      0         +15.9     n/a       12        6
 S2     2       whole        +57.6      0         +16.6     n/a       0         68.1k  15,429       `first_signoff`_
 S3     2       whole        +57.6      0         +16.6     n/a       0         68.1k  15,429       `first_signoff`_
 R8     2       final        +51.5      0         +11.4     57        0         68.1k  15,328       `final_layout`_
-H3     2       final        +58.1      0         +11.5     48             0         68.1k  15,328       `hold_repair`_
-H3     2       sign-off     +63.9      0         +11.5     48             0         68.1k  15,328       `hold_repair`_
+H3     2       final        +58.1      0         +11.5     48        0         68.1k  15,328       `hold_repair`_
+H3     2       sign-off     +63.9      0         +11.5     48        0         68.1k  15,328       `hold_repair`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
