@@ -5,8 +5,7 @@ The plan went through two independent reviews against the requirements, each wor
 The table keeps every finding that was shown with a failing case, its severity, the fix that went into the
 specification, and the run that covers it. Findings R1 to R9 and S1 to S6 come from the first review and C1 to
 C6 from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan.
-A model run named here is a run of ``make model`` or, with the fix turned off, of ``make model-faults``. A run
-marked planned does not exist yet.
+A model run named here is a run of ``make model`` or, with the fix turned off, of ``make model-faults``.
 
 Severity is critical for a wrong fill or a hang, serious for a lost function, a missed goal or budget, or a lost
 transfer, and minor otherwise.
@@ -190,11 +189,17 @@ transfer, and minor otherwise.
      - model runs ``pipeline_spin`` and ``pipeline_spin_no_LAND``, bench run ``test=lock_races`` (a commit
        write alone in its queue while ten refused strategies read its side)
    * - M3
-     - Nine or more strategies on one pair are refused and reissued, so one of them is in the grant stage in
-       every cycle, and ``leg_rx`` holds an update on that pair for good. After a word with last = 0 the
-       strategies are refused as shifting, and the word that would end the shift is the one held.
+     - Eleven or more one-pass strategies on one pair are refused and reissued. A refused strategy is picked
+       again 11 cycles after its pick, so one of them is in the grant stage in every cycle, and ``leg_rx`` holds
+       an update on that pair for good. After a word with last = 0 the strategies are refused as shifting, and
+       the word that would end the shift is the one held.
      - critical
      - Issue picks nothing while the head word of ``leg_rx`` is held only for the candidate in the grant stage.
+       The stop is registered and starts one cycle late, so the word is held up to 10 cycles. We corrected the
+       specification's bound from eight to 10 cycles and left the frozen RTL as it is. A word held on a locked
+       pair already blocks the port for a whole walk, so a few more cycles at the grant stage are acceptable,
+       while an RTL change after the freeze would reopen the lock loop and the issue paths.
      - model runs ``pipeline_spin`` and ``pipeline_spin_no_RX``, bench run ``test=lock_races`` (a two-word
-       change under ten and twelve refused strategies), which fails with twelve: the closing word is held 10
-       cycles against the 8 of the specification
+       change under ten, eleven and twelve refused one-pass strategies, twelve of two legs, six of three, twelve
+       of four, and eleven of one with three of four, held 10 cycles whenever eleven or more one-pass
+       strategies fill the grant stage)

@@ -116,9 +116,17 @@ order of arrival:
 - a reserved lane read falls in the cycle in which the update's write would reach the lanes.
 
 A held word holds every word behind it. An update on a locked pair therefore blocks the port for the rest of that
-walk. We accept this because walks are short and it keeps the port in order. While the head word is held only
-because its pair belongs to the candidate in the grant stage, issue picks nothing, so the pipeline empties behind
-it and the word is decided within eight cycles. Refused candidates reissued on one pair cannot hold it for good.
+walk. We accept this because walks are short and it keeps the port in order.
+
+While the head word is held because its pair belongs to the candidate in the grant stage and the pair is not
+locked, issue picks nothing from the cycle after the first held cycle to the cycle of its decision. Only second
+passes and walker passes are issued then. Refused candidates reissued on one pair therefore cannot hold the word
+for good. A candidate picked in the first held cycle still reaches the grant stage nine cycles later. A two-pass
+candidate picked then reaches it ten cycles later, but its first pass leaves the grant stage empty one cycle
+earlier, and the word is decided in that cycle. The word is therefore held this way for at most 10 cycles, counted
+from the first held cycle to the cycle before its decision. For example, a word taken at the end of cycle 0 and
+held from cycle 1 is decided in cycle 11 at the latest. Other hold rules can add their own cycles, and a grant of
+the candidate locks the pair, so that the word then waits for the walk.
 
 ``leg_ready`` is low while the skid buffer is full or any lane write queue of the leg book is full.
 

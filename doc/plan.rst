@@ -220,8 +220,9 @@ One issue slot a cycle is given, in this order of priority:
 
 #. the second pass of the previous issue (``LANES`` below 4),
 #. a walker pass, if the walker asks and the previous cycle was not reserved,
-#. nothing, if the strategy book asks for a free macro cycle, HALT is set, or the head word of ``leg_rx`` is held
-   only because its pair belongs to the candidate in the grant stage,
+#. nothing, if the strategy book asks for a free macro cycle, HALT is set, or the head word of ``leg_rx`` was held
+   in the previous cycle only because its pair belonged to the candidate in the grant stage (the stop is
+   registered, so it begins one cycle after the hold),
 #. a pick from the reserved set (pending, valid, not busy, reserve set), if that set was not empty one cycle
    earlier and the previous cycle did not try it,
 #. a pick from the plain set (pending, valid, not busy, reserve clear).
@@ -691,11 +692,11 @@ The models found three faults in the rules as first written, each now part of th
 - A write queue that never filled was never written while its lane kept reading that side, and the walk waiting
   for that write to land never released its lock. Strategies spinning on the locked pair kept the lane reading.
   A head that has waited long enough is now forced (see `Leg-book writes`_).
-- With nine or more candidates on one pair refused and reissued, one of them stands in the grant stage in every
-  cycle, and ``leg_rx`` holds an update on that pair for good. After a word with last = 0, this is a livelock,
+- With eleven or more one-pass candidates on one pair refused and reissued, one of them stands in the grant stage
+  in every cycle, since a refused candidate is picked again 11 cycles after its last pick, and ``leg_rx`` holds an update on that pair for good. After a word with last = 0, this is a livelock,
   because the word that would clear the shift flag is the one held. Issue therefore picks nothing while the
-  head word of ``leg_rx`` is held only because its pair belongs to the candidate in the grant stage. The
-  pipeline then empties behind the word within eight cycles.
+  head word of ``leg_rx`` is held only because its pair belongs to the candidate in the grant stage. The stop is
+  registered, so the word is decided within 10 cycles (*Leg matcher interface*, section Leg update word).
 
 The models leave out, to finish each run within five minutes:
 
@@ -740,7 +741,8 @@ run                          covers
                              strategies and under two-pass ones, with the candidates counted that reach the
                              grant stage while the pair shifts (M3)
 ``test=walk_cases``          walker leftovers, zero-size steps, limit stops, duplicate legs, marketable
-                             entries, old-count updates and the resend, a rewrite with a smaller word
+                             entries, old-count updates and the resend, a rewrite with a smaller word, a
+                             level emptied by an update, the map clear of a cancel's fourth leg
 ``test=slot_races``          a cancel at each offset from ten cycles before to three after a grant, a full
                              book, rejected entry values, cancel then entry on a slot in flight, slot reuse
 ``test=headroom``            250 one-lot strategies while the north book holds its resends
@@ -750,8 +752,9 @@ run                          covers
                              HALT, CLEAR, malformed leg words, the rate of CYCLE
 ``test=random +seed=1`` and  random mixes of updates, entries and cancels, north-book delays of 2 to 80
 ``test=random +seed=2``      cycles, report stalls, HALT and counter reads, with a drain after each round
-``test=sweeps``              on every pair a dropped word 13 counts ahead (gap 243) and every level emptied by
-                             commits, the rotating pick order under HALT, a second cancel that waits for a walk
+``test=sweeps``              on every pair a dropped word 13 counts ahead (gap 243), then on one pair alone
+                             while the other 127 fill, every level emptied by commits, the rotating pick
+                             order under HALT, a second cancel that waits for a walk
 ===========================  =============================================================================
 
 At every drain the testbench checks that no resting strategy could fill, and reads the counters. ENTRIES,
@@ -775,24 +778,48 @@ in mid-traffic and an access in the first cycle after each reset ends.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant check draws its mutants from the RTL as written. Three of them survive every run of the
-testbench, and we keep them listed here with the reason why no short test catches them. Each proof that would
-replace them does not finish within its minute on the whole slice.
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. We run its default
+draw and a second one (``--seed 2``). The mutants below survive the testbench, and we keep them listed with the
+reason why no short test catches them. The sign-off's proof, which would replace a mutant that changes no output,
+does not finish within its minute on the whole slice.
 
-- Lane 0's clock-gate enable with its ``read_valid`` term stuck at 1 (``eval_lane``). The lane's payload
-  registers then load in every cycle. Each of them is read only in the cycle that its own valid flop marks, and
-  the valid flops are not gated. The write queue takes the reserve flag of a read only when the lane reads, and
+=====================  ===========  =============  =========================================================
+draw                   all modules  control logic  survivors
+=====================  ===========  =============  =========================================================
+default                30 of 30     17 of 20       lane 0 gate enable, reset of C, bit 26 of CYCLE
+``--seed 2``           29 of 30     18 of 20       commit tag of a queue entry, RRESP after a write,
+                                                   quantity buffer payload
+=====================  ===========  =============  =========================================================
+
+Both draws meet the bars of 26 of 30 and 14 of 20.
+
+- Lane 0's clock-gate enable with its ``read_valid`` term stuck at 1 (``eval_lane``, default draw). The lane's
+  payload registers then load in every cycle. Each of them is read only in the cycle that its own valid flop marks,
+  and the valid flops are not gated. The write queue uses the reserve flag of a read only when the lane reads, and
   ``eval_sum`` takes products and words only from lanes whose result is valid. The extra loads therefore never
   reach a port or a register.
-- The core reset's clear of C with its reset term stuck (``leg_book``). C is read only by the count check of a
-  level update in the synced state and by a commit. After a core reset the slice is unsynced, so no update is
-  applied and every non-empty flag stays clear. Every candidate then fails for an empty leg, so no walk commits
-  before the first sync word, and the sync word sets every C to 0 as the reset does. The bench's case M1 covers
-  that clear by the sync word.
-- Bit 26 of CYCLE stuck at 0 (``csr``). It first rises 2^26 cycles, 74.6 ms, after a core reset. CYCLE has no
-  preload and CLEAR leaves it alone, so a run would need about 25 minutes of simulation at the bench's rate of
-  about 44,000 cycles a second. The rate of CYCLE and its low 16 bits are checked by ``test=registers`` and by
-  the stamp of every FILL report.
+- The core reset's clear of C with its reset term stuck (``leg_book``, default draw). C is read only by the count
+  check of a level update in the synced state and by a commit. After a core reset the slice is unsynced, so no
+  update is applied and every non-empty flag stays clear. Every candidate then fails for an empty leg, so no walk
+  commits before the first sync word, and the sync word sets every C to 0 as the reset does. The bench's case M1
+  covers the clear by the sync word.
+- Bit 26 of CYCLE stuck at 0 (``csr``, default draw). It first rises 2^26 cycles, 74.6 ms, after a core reset.
+  CYCLE has no preload and CLEAR leaves it alone, so a run would take 12 to 19 minutes at the bench's rate of
+  60,000 to 90,000 cycles a second, against about 40 seconds for all runs together. The rate of CYCLE and its low
+  16 bits are checked by ``test=registers`` and by the stamp of every FILL report.
+- The commit tag of the fourth entry of lane 0's ask queue stuck at 0 (``write_queue``, second draw). A commit
+  write that enters that queue as its fourth entry then does not hold the walk's landing, so the walk can release a
+  few cycles before the write reaches the replica. Reads forward from the queue and still return the word, so only
+  the release comes earlier. The specification bounds the release from above (M2) and not from below, so no port
+  shows it.
+- ``s_axi_rresp`` also loaded at the response of a write (``axi_regs``, second draw). RRESP then changes while
+  ``s_axi_rvalid`` is low, and the next read loads it again before RVALID rises. AXI4-Lite and *Leg matcher
+  interface* leave RRESP free while RVALID is low, so no transfer differs.
+- The remaining-quantity buffer's payload loaded at every slot event (``strategy_book``, second draw). A quantity
+  write waiting in the buffer then takes the slot of an entry, cancel or removal posted while it waits, and lands
+  in the wrong row. This one is not answered yet. The full-buffer case of ``test=lock_races`` posts no other slot
+  event while the buffer waits, and the test it needs is a remaining quantity held in the buffer by spinning
+  strategies while another strategy is removed or canceled.
 
 Own scripts
 ~~~~~~~~~~~

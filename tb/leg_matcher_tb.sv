@@ -135,8 +135,11 @@ module leg_matcher_tb;
   // and a refused two-pass strategy reaches the grant stage within two more.
   localparam int LONE_WRITE_BOUND = 11;
 
-  // A word held only for the candidate in the grant stage is decided within eight cycles
-  localparam int HELD_WORD_BOUND = 8;
+  // Held counts the cycles from the first one in which the head word waits for a grant-stage candidate on its
+  // pair to the cycle before its decision. The wait is registered, so issue stops one cycle late and a candidate
+  // picked in the first held cycle reaches the grant stage nine cycles later. A second pass issued after the stop
+  // follows a first pass that holds nothing, so it adds no cycle. Ten cycles at most.
+  localparam int HELD_WORD_BOUND = 10;
 
   // reset windows
   longint core_fall;

@@ -538,28 +538,69 @@
 
   // M3
   // The first word of a two-word change on the pair makes every strategy on it pending and refused as
-  // shifting. The second word is held while a refused candidate stands in the grant stage. Two filler words
-  // follow it at once, so the second filler's handshake is two cycles after the held word was decided.
-  // A refused strategy is picked again 11 cycles after its last pick, so ten leave one grant stage in 11 free
-  // and only twelve or more hold the word for good when issue does not stop.
-  task automatic held_shift_word(int count, int series, int filler);
+  // shifting. The closing word follows 200 cycles later and is held while a refused candidate on the pair stands
+  // in the grant stage. Two filler words follow it at once, so the second filler's handshake is one cycle after
+  // the closing word was decided.
+  //
+  // During the pause EVALUATIONS gives the number of candidates that reached the grant stage in a window. A
+  // refused one-pass strategy is picked again 11 cycles after its pick, so eleven or more fill the grant stage
+  // in every cycle and ten leave one cycle in 11 free. A two-pass candidate takes two issue cycles and reaches
+  // the grant stage once, so two-pass strategies alone fill it in every other cycle at most.
+  //
+  // Legs beyond the first sit on bids and asks of series 56 to 58, so both lanes read both sides and no write
+  // is forced. Strategies of more than one leg have a limit that never passes and fail once the change ends.
+  task automatic held_shift_word(int count, int legs, int series, int filler, int two_pass_extra = 0);
     int unsigned prices [4];
     int unsigned quantities [4];
     int unsigned orders [$];
     leg_word_t closing;
+    leg_word_t next;
     leg_word_t behind;
     longint baseline [COUNTERS];
     longint after [COUNTERS];
     longint due;
     longint decided;
+    longint first_sample;
+    longint second_sample;
+    longint first_count;
+    longint second_count;
+    longint window;
+    longint reached;
     int held;
+    int total;
+    bit fills;
+    string label;
+    fills = legs == 1 && two_pass_extra == 0;
+    total = count + two_pass_extra;
+    label = $sformatf("M3 with %0d strategies of %0d legs", count, legs);
+    if (two_pass_extra > 0) begin
+      label = $sformatf("%s and %0d of 4 legs", label, two_pass_extra);
+    end
     prices = '{300, 301, 302, 303};
     quantities = '{5, 5, 5, 5};
     north.set_pair(series, 1, prices, quantities);
+    prices = '{90, 89, 88, 87};
+    north.set_pair(56, 0, prices, quantities);
+    north.set_pair(57, 0, prices, quantities);
+    prices = '{110, 111, 112, 113};
+    north.set_pair(58, 1, prices, quantities);
     wait_idle();
-    for (int i = 0; i < count; i++) begin
+    for (int i = 0; i < total; i++) begin
       strategy_word_t word;
-      word = with_leg(entry_word(0, 1, 250), i % 4, 1, series);
+      int shape;
+      shape = (i < count) ? legs : 4;
+      if (shape == 1) begin
+        word = with_leg(entry_word(0, 1, fills ? 250 : -1000000), i % 4, 1, series);
+      end else begin
+        word = with_leg(entry_word(0, 1, -1000000), 0, 1, series);
+        word = with_leg(word, 1, -1, 56);
+        if (shape >= 3) begin
+          word = with_leg(word, 2, -1, 57);
+        end
+        if (shape == 4) begin
+          word = with_leg(word, 3, 1, 58);
+        end
+      end
       orders.push_back(word.order_id);
       send_strategy(word);
     end
@@ -568,42 +609,86 @@
     counter_delta_start(baseline);
     due = schedule(4);
     north.set_level(series, 1, 0, 200, 20, 0, due);
-    north.set_level(series, 1, 1, 300, 5, 1, due + 60);
+    north.set_level(series, 1, 1, 300, 5, 1, due + 200);
     closing = north.outbox[north.outbox.size() - 1];
-    north.set_level(filler, 1, 0, 500 + count, 1, 1, due + 60);
-    north.set_level(filler, 1, 1, 501 + count, 1, 1, due + 60);
+    north.set_level(filler, 1, 0, 500 + 20 * legs + total, 1, 1, due + 200);
+    next = north.outbox[north.outbox.size() - 1];
+    north.set_level(filler, 1, 1, 501 + 20 * legs + total, 1, 1, due + 200);
     behind = north.outbox[north.outbox.size() - 1];
+
+    // grant-stage occupancy while the pair shifts
+    while (cycle < due + 30) begin
+      @(posedge clk);
+    end
+    read_counter(EVALUATIONS, first_count);
+    first_sample = last_read_accept + read_sample_delay;
+    wait_cycles(110);
+    read_counter(EVALUATIONS, second_count);
+    second_sample = last_read_accept + read_sample_delay;
+    window = second_sample - first_sample;
+    reached = second_count - first_count;
+    $display("cycle %0d: %s: %0d candidates reached the grant stage in %0d cycles", cycle, label, reached, window);
+    if (second_sample + 2 >= due + 200) begin
+      fail($sformatf("%s: the occupancy window ran into the closing word", label));
+    end else if (two_pass_extra == 0 && legs <= lanes && count >= 11 && reached != window) begin
+      fail($sformatf("%s: %0d candidates reached the grant stage in %0d cycles, expected one a cycle", label,
+                     reached, window));
+    end else if (two_pass_extra == 0 && legs <= lanes && count < 11 && reached >= window) begin
+      fail($sformatf("%s: %0d candidates reached the grant stage in %0d cycles, expected a free cycle in 11",
+                     label, reached, window));
+    end else if (two_pass_extra == 0 && legs > lanes && 2 * reached > window + 1) begin
+      fail($sformatf("%s: %0d candidates reached the grant stage in %0d cycles, more than one in two", label,
+                     reached, window));
+    end
+
     wait_idle(150, 20000);
     read_counters(after);
-    if (taken_at(closing) < 0 || taken_at(behind) < 0) begin
-      fail("M3: the closing word or the filler behind it was not taken");
+    if (taken_at(closing) < 0 || taken_at(next) < 0 || taken_at(behind) < 0) begin
+      fail($sformatf("%s: the closing word or a filler behind it was not taken", label));
       return;
     end
-    decided = taken_at(behind) - 2;
-    held = int'(decided - taken_at(closing));
-    $display("cycle %0d: M3 with %0d strategies: closing word taken at %0d, decided at %0d, held %0d cycles", cycle,
-             count, taken_at(closing), decided, held);
-    assert (held <= HELD_WORD_BOUND)
-    else fail($sformatf("M3 with %0d strategies: the closing word was held %0d cycles, the bound is %0d", count, held,
-                        HELD_WORD_BOUND));
-    if (count >= 11 && held == 0) begin
-      fail("M3: the closing word was never held, so the case did not meet a candidate in the grant stage");
+    if (taken_at(next) != taken_at(closing) + 1) begin
+      fail($sformatf("%s: the first filler was taken at %0d, not right behind the closing word (%0d)", label,
+                     taken_at(next), taken_at(closing)));
     end
-    if (after[REFUSED_SHIFTING] - baseline[REFUSED_SHIFTING] < count) begin
-      fail($sformatf("M3: REFUSED_SHIFTING rose by %0d for %0d strategies", after[REFUSED_SHIFTING]
-                     - baseline[REFUSED_SHIFTING], count));
+
+    // held from the first cycle at the head of leg_rx to the cycle before the decision
+    decided = taken_at(behind) - 1;
+    held = int'(decided - taken_at(closing) - 1);
+    $display("cycle %0d: %s: closing word taken at %0d, decided at %0d, held %0d cycles", cycle, label,
+             taken_at(closing), decided, held);
+    assert (held <= HELD_WORD_BOUND)
+    else fail($sformatf("%s: the closing word was held %0d cycles, the bound is %0d", label, held, HELD_WORD_BOUND));
+    if (two_pass_extra == 0 && legs <= lanes && count >= 11 && held != HELD_WORD_BOUND) begin
+      fail($sformatf("%s: the grant stage was full, so the closing word must be held %0d cycles, not %0d", label,
+                     HELD_WORD_BOUND, held));
+    end
+    if (two_pass_extra == 0 && legs > lanes && held > 1) begin
+      fail($sformatf("%s: two-pass candidates held the closing word %0d cycles, more than one", label, held));
+    end
+    if (after[REFUSED_SHIFTING] - baseline[REFUSED_SHIFTING] < total) begin
+      fail($sformatf("%s: REFUSED_SHIFTING rose by %0d", label, after[REFUSED_SHIFTING]
+                     - baseline[REFUSED_SHIFTING]));
+    end
+    if (!fills && after[NO_MATCH] - baseline[NO_MATCH] < total) begin
+      fail($sformatf("%s: NO_MATCH rose by %0d after the change", label, after[NO_MATCH] - baseline[NO_MATCH]));
     end
     foreach (orders[i]) begin
-      if (!filled_total.exists(orders[i]) || filled_total[orders[i]] != 1) begin
-        fail($sformatf("M3: strategy %0d did not fill after the change", i));
+      if (!fills) begin
+        if (first_fill_stamp.exists(orders[i])) begin
+          fail($sformatf("%s: strategy %0d filled with a limit that never passes", label, i));
+        end
+      end else if (!filled_total.exists(orders[i]) || filled_total[orders[i]] != 1) begin
+        fail($sformatf("%s: strategy %0d did not fill after the change", label, i));
       end else if (first_grant(orders[i]) <= decided) begin
-        fail($sformatf("M3: strategy %0d granted at %0d, before the closing word was decided", i,
+        fail($sformatf("%s: strategy %0d granted at %0d, before the closing word was decided", label, i,
                        first_grant(orders[i])));
       end
     end
     north.hold = 0;
     wait_idle();
-    drain_and_check($sformatf("M3 %0d", count));
+    cancel_everything();
+    drain_and_check(label);
   endtask
 
   // R1, C3, C4, C5 AND R5
@@ -783,8 +868,13 @@
 
     stale_stage_sweep(grant_delay);
     age_forced_write();
-    held_shift_word(10, 62, 63);
-    held_shift_word(12, 62, 63);
+    held_shift_word(10, 1, 62, 63);
+    held_shift_word(11, 1, 62, 63);
+    held_shift_word(12, 1, 62, 63);
+    held_shift_word(12, 2, 62, 63);
+    held_shift_word(6, 3, 62, 63);
+    held_shift_word(12, 4, 62, 63);
+    held_shift_word(11, 1, 62, 63, 3);
   endtask
 
   // R2, R3, R4, C1 AND OVERWRITES
@@ -1044,6 +1134,62 @@
         fail("a rewritten level did not read back as its last word");
       end
       remove_if_resting(word.order_id);
+    end
+
+    // A level emptied by an update is skipped at the lookup, so a limit that only the emptied price meets fails
+    begin
+      strategy_word_t word;
+      longint after [COUNTERS];
+      cancel_everything();
+      north.set_level(44, 1, 0, 100, 10, 0);
+      north.set_level(44, 1, 1, 110, 10);
+      north.set_level(44, 1, 0, 100, 0);
+      wait_idle();
+      counter_delta_start(baseline);
+      word = with_leg(entry_word(0, 5, 105), 0, 1, 44);
+      send_strategy(word);
+      wait_idle();
+      read_counters(after);
+      if (first_fill_stamp.exists(word.order_id) || after[GRANTS] != baseline[GRANTS]
+          || after[NO_MATCH] == baseline[NO_MATCH]) begin
+        fail($sformatf("emptied level: GRANTS rose by %0d and NO_MATCH by %0d, expected a failed evaluation",
+                       after[GRANTS] - baseline[GRANTS], after[NO_MATCH] - baseline[NO_MATCH]));
+      end
+      remove_if_resting(word.order_id);
+    end
+
+    // A cancel clears the series-map bit of every used leg, the fourth included, so an update on the fourth
+    // leg's series makes no strategy pending once the slot holds a strategy without it
+    begin
+      strategy_word_t word;
+      longint after [COUNTERS];
+      int first_slot;
+      int second_slot;
+      cancel_everything();
+      word = with_leg(entry_word(0, 1, -1000000), 0, 1, 45);
+      word = with_leg(word, 1, -1, 46);
+      word = with_leg(word, 2, 1, 47);
+      word = with_leg(word, 3, 1, 48);
+      enter_and_wait(word, first_slot);
+      wait_idle();
+      send_strategy(cancel_word(first_slot, word.order_id));
+      wait_idle();
+      word = with_leg(entry_word(0, 1, -1000000), 0, 1, 45);
+      enter_and_wait(word, second_slot);
+      wait_idle();
+      if (first_slot < 0 || second_slot != first_slot) begin
+        fail($sformatf("map clear: the second entry took slot %0d, not the freed slot %0d", second_slot, first_slot));
+      end
+      counter_delta_start(baseline);
+      north.set_level(48, 1, 0, 120, 10);
+      wait_idle();
+      read_counters(after);
+      if (after[UPD_APPLIED] != baseline[UPD_APPLIED] + 1 || after[EVALUATIONS] != baseline[EVALUATIONS]) begin
+        fail($sformatf("map clear: an update on a series that no strategy uses gave %0d evaluations (%0d applied)",
+                       after[EVALUATIONS] - baseline[EVALUATIONS], after[UPD_APPLIED] - baseline[UPD_APPLIED]));
+      end
+      remove_if_resting(word.order_id);
+      drain_and_check("empty levels and map clears");
     end
 
     // a sync word in the synced state zeroes the counts again
@@ -1973,6 +2119,62 @@
     end
     $display("cycle %0d: gap sweep, 128 pairs refused at gap 243, %0d filled after the resend", cycle, 128 - bad);
     drain_and_check("gap sweep");
+
+    // A gap on one pair refuses nothing on the others. The north book holds its resends, so no applied word
+    // rewrites a gap while the other 127 pairs fill. Two rounds gap different pairs, so every pair is checked.
+    for (int round = 0; round < 2; round++) begin
+      int gapped;
+      gapped = (round == 0) ? 5 : 70;
+      north.hold = 1;
+      begin
+        leg_word_t ahead;
+        ahead = '0;
+        ahead.opcode = 2'(LEG_LEVEL);
+        ahead.series = 6'(gapped / 2);
+        ahead.side = 1'(gapped % 2);
+        ahead.level = 2'd1;
+        ahead.last = 1'b1;
+        ahead.count = 8'(north.count[gapped] + 13);
+        ahead.price = 32'd7;
+        ahead.quantity = 32'd5;
+        north.send_raw(ahead);
+      end
+      wait_idle(30);
+      counter_delta_start(baseline);
+      for (int pair = 0; pair < 128; pair++) begin
+        if (pair != gapped) begin
+          strategy_word_t word;
+          word = pair_entry(pair, 1, north_best_price(pair));
+          orders[pair] = word.order_id;
+          send_strategy(word);
+        end
+      end
+      wait_idle(100, 20000);
+      read_counters(after);
+      bad = 0;
+      for (int pair = 0; pair < 128; pair++) begin
+        if (pair != gapped && (!filled_total.exists(orders[pair]) || filled_total[orders[pair]] != 1)) begin
+          if (bad < 4) begin
+            fail($sformatf("gap on pair %0d alone: the strategy on pair %0d did not fill", gapped, pair));
+          end
+          bad++;
+        end
+      end
+      if (after[REFUSED_HEADROOM] != baseline[REFUSED_HEADROOM]) begin
+        fail($sformatf("gap on pair %0d alone: REFUSED_HEADROOM rose by %0d", gapped,
+                       after[REFUSED_HEADROOM] - baseline[REFUSED_HEADROOM]));
+      end
+      $display("cycle %0d: gap on pair %0d alone, %0d of 127 other pairs filled", cycle, gapped, 127 - bad);
+      north.hold = 0;
+      north.send(gapped / 2, gapped % 2, 0, 1);
+      wait_idle(150, 30000);
+      for (int pair = 0; pair < 128; pair++) begin
+        if (pair != gapped) begin
+          remove_if_resting(orders[pair]);
+        end
+      end
+      drain_and_check($sformatf("gap on pair %0d", gapped));
+    end
   endtask
 
   // Non-empty bits written by commits: 32 four-leg walks empty every level of every pair while the north book
@@ -2035,8 +2237,21 @@
                      after[GRANTS] - baseline[GRANTS], after[NO_MATCH] - baseline[NO_MATCH],
                      fill_reports_received - fills_before));
     end
+
+    // The north book's resends then empty every level again by update, and the resting probes must fail again
+    counter_delta_start(baseline);
     north.hold = 0;
     wait_idle();
+    read_counters(after);
+    $display("cycle %0d: level sweep probes after the resends: evaluations %0d grants %0d no match %0d", cycle,
+             after[EVALUATIONS] - baseline[EVALUATIONS], after[GRANTS] - baseline[GRANTS],
+             after[NO_MATCH] - baseline[NO_MATCH]);
+    if (after[GRANTS] != baseline[GRANTS] || after[NO_MATCH] - baseline[NO_MATCH] < 128
+        || fill_reports_received != fills_before) begin
+      fail($sformatf("level sweep: after the resends the probes gave %0d grants, %0d no match, %0d fills",
+                     after[GRANTS] - baseline[GRANTS], after[NO_MATCH] - baseline[NO_MATCH],
+                     fill_reports_received - fills_before));
+    end
     cancel_everything();
     drain_and_check("level sweep");
   endtask
