@@ -6,14 +6,16 @@ SHELL := /bin/bash
 
 BUILD ?= build
 CONFIG := signoff/leg_matcher.toml
+ECO_CONFIG := signoff/leg_matcher_eco.toml
 THREADS ?= 8
 
 include flow/flow.mk
 include model/model.mk
 include tools/units.mk
 include eco/kit.mk
+include eco/eco.mk
 
-.PHONY: all test ci ci-function ci-early signoff signoff-command bench check-reset check-reset-selftest
+.PHONY: all handoff test ci ci-function ci-early signoff signoff-command signoff-eco-command bench check-reset check-reset-selftest
 
 # FUNCTION
 bench:
@@ -45,12 +47,23 @@ test ci:
 	scripts/run_checks.sh ci-function ci-flow ci-equiv ci-early check-floorplan-selftest
 
 # SIGN-OFF
-# The command first, then the project's own checks of what it does not measure.
-signoff: final handoff
+# Both builds, the frozen one on the kit as installed and the ECO on the updated kit: each configuration of the
+# command first, then the project's own checks of what it does not measure, and their self-tests. A release run
+# adds --release to the flags.
+SIGNOFF_FLAGS ?= --record
+signoff: final eco handoff
 	scripts/run_checks.sh signoff-command check-slvt check-scan check-reset report-clocks \
-		check-scan-selftest check-slvt-selftest check-reset-selftest
+		signoff-eco-command check-kit-update check-frozen check-banned check-slvt-eco check-scan-eco check-reset-eco \
+		report-clocks-eco check-scan-selftest check-slvt-selftest check-reset-selftest check-kit-update-selftest \
+		check-frozen-selftest check-banned-selftest
 
 signoff-command:
-	signoff run $(CONFIG) -j 4
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
-all: final handoff
+signoff-eco-command:
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+
+# The hand-off views are those of the ECO database.
+handoff: handoff-eco
+
+all: final eco handoff

@@ -39,7 +39,7 @@ define content_stamp
 	else mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha; echo "stage $(1): inputs changed"; fi
 endef
 
-.PHONY: content-stamps synth floorplan place-gp place cts grt route final gds handoff ci-flow ci-equiv equiv \
+.PHONY: content-stamps synth floorplan place-gp place cts grt route final gds handoff-views ci-flow ci-equiv equiv \
 	check-floorplan check-floorplan-selftest report-place report-clocks flow-image ir-drop check-slvt check-scan \
 	check-scan-selftest check-slvt-selftest report-final
 content-stamps:
@@ -207,7 +207,7 @@ HANDOFF_FAST_LIBS = $(FAST_LIBS)
 HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEG_ROOT=$(LEG_ROOT) STAGE_DB=$(HANDOFF_DB) \
 	VIEW_RULES=$(HANDOFF_RULES) VIEW_DIR=$(HANDOFF_DIR) $(PNR_RUN)
-handoff: $(FINAL_DIR)/leg_matcher.gds $(FINAL_DIR)/leg_matcher.def
+handoff-views: $(FINAL_DIR)/leg_matcher.gds $(FINAL_DIR)/leg_matcher.def
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for corner in slow typical fast; do \
 		libs="$(HANDOFF_SLOW_LIBS)"; [ $$corner = typical ] && libs="$(HANDOFF_TYPICAL_LIBS)"; \

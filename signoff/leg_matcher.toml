@@ -41,7 +41,7 @@ reason = "both resets are asynchronous pins, each synchronized into its own doma
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped after the floorplan, stitched after the first global placement and stitched again by clock leaf after the tree"
 
 # STRUCTURE
 [[allow]]
