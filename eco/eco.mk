@@ -49,7 +49,7 @@ define eco_stamp
 	else mv $(ECO_STAMPS)/$(1).new $(ECO_STAMPS)/$(1).sha; echo "eco stage $(1): inputs changed"; fi
 endef
 
-.PHONY: eco eco-stamps handoff-eco check-frozen check-frozen-selftest check-banned check-banned-selftest \
+.PHONY: eco eco-image eco-stamps handoff-eco check-frozen check-frozen-selftest check-banned check-banned-selftest \
 	check-slvt-eco check-scan-eco check-reset-eco report-clocks-eco report-final-eco
 eco-stamps:
 
@@ -175,3 +175,10 @@ report-final-eco: $(ECO_OUT).def
 			|| { tail -20 $(ECO_DIR)/final_$$sdc.log; exit 1; }; \
 		grep "^SLACK" $(ECO_DIR)/final_$$sdc.log; \
 	done
+
+# PICTURE
+# The layout picture of the ECO build, at half the drawing's size, as committed under runs/.
+eco-image: $(ECO_OUT).def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DEF=$(ECO_OUT).def \
+		IMAGE=$(ECO_DIR)/leg_matcher_eco_full.png $(IMAGE_EXE) -exit -no_splash $(FLOW_DIR)/image.tcl > $(ECO_DIR)/image.log 2>&1
+	convert $(ECO_DIR)/leg_matcher_eco_full.png -resize 50% $(ECO_DIR)/leg_matcher_eco.png
