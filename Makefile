@@ -48,8 +48,9 @@ test ci:
 
 # SIGN-OFF
 # Both builds, the frozen one on the kit as installed and the ECO on the updated kit: each configuration of the
-# command first, then the project's own checks of what it does not measure, and their self-tests. A release run
-# adds --release to the flags.
+# command first, then the project's own checks of what it does not measure, and their self-tests. The command
+# records its figures in runs/signoff.csv. A release run compares them with the committed record instead, and
+# the command refuses both at once, so it is made with SIGNOFF_FLAGS=--release after a recorded run.
 SIGNOFF_FLAGS ?= --record
 signoff: final eco handoff
 	scripts/run_checks.sh signoff-command check-slvt check-scan check-reset report-clocks \
