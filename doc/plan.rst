@@ -737,14 +737,15 @@ run                          covers
                              strategies spinning on a locked pair during two walks, 200 back-to-back
                              updates with mixed-side strategies and a walk, a commit write alone in its
                              queue while ten refused strategies read its side (M2), remaining quantities
-                             meeting a full buffer, a two-word change under ten to twelve refused one-pass
-                             strategies and under two-pass ones, with the candidates counted that reach the
-                             grant stage while the pair shifts (M3)
+                             of different sizes meeting a full buffer, a two-word change under ten to
+                             twelve refused one-pass strategies and under two-pass ones, with the
+                             candidates counted that reach the grant stage while the pair shifts (M3)
 ``test=walk_cases``          walker leftovers, zero-size steps, limit stops, duplicate legs, marketable
                              entries, old-count updates and the resend, a rewrite with a smaller word, a
                              level emptied by an update, the map clear of a cancel's fourth leg
 ``test=slot_races``          a cancel at each offset from ten cycles before to three after a grant, a full
-                             book, rejected entry values, cancel then entry on a slot in flight, slot reuse
+                             book, rejected entry values, cancel then entry on a slot in flight, a cancel
+                             while a remaining quantity waits in the buffer, slot reuse
 ``test=headroom``            250 one-lot strategies while the north book holds its resends
 ``test=backpressure``        ``fill_ready`` low for 3,000 cycles, six grants while reports stall, random
                              stalls
@@ -787,11 +788,16 @@ does not finish within its minute on the whole slice.
 draw                   all modules  control logic  survivors
 =====================  ===========  =============  =========================================================
 default                30 of 30     17 of 20       lane 0 gate enable, reset of C, bit 26 of CYCLE
-``--seed 2``           29 of 30     18 of 20       commit tag of a queue entry, RRESP after a write,
-                                                   quantity buffer payload
+``--seed 2``           29 of 30     19 of 20       commit tag of a queue entry, RRESP after a write
 =====================  ===========  =============  =========================================================
 
 Both draws meet the bars of 26 of 30 and 14 of 20.
+
+The second draw's mutant that loads the remaining-quantity buffer's quantity in every cycle (``strategy_book``) is
+caught by ``test=lock_races``. A write waiting in the buffer then takes the quantity of the next walk's write. The
+ten strategies of the full-buffer case have different quantities, so one of them is canceled with another's
+remaining quantity. The buffer's slot is checked by ``test=slot_races``, where another slot's cancel is posted
+while a remaining quantity waits.
 
 - Lane 0's clock-gate enable with its ``read_valid`` term stuck at 1 (``eval_lane``, default draw). The lane's
   payload registers then load in every cycle. Each of them is read only in the cycle that its own valid flop marks,
@@ -815,11 +821,6 @@ Both draws meet the bars of 26 of 30 and 14 of 20.
 - ``s_axi_rresp`` also loaded at the response of a write (``axi_regs``, second draw). RRESP then changes while
   ``s_axi_rvalid`` is low, and the next read loads it again before RVALID rises. AXI4-Lite and *Leg matcher
   interface* leave RRESP free while RVALID is low, so no transfer differs.
-- The remaining-quantity buffer's payload loaded at every slot event (``strategy_book``, second draw). A quantity
-  write waiting in the buffer then takes the slot of an entry, cancel or removal posted while it waits, and lands
-  in the wrong row. This one is not answered yet. The full-buffer case of ``test=lock_races`` posts no other slot
-  event while the buffer waits, and the test it needs is a remaining quantity held in the buffer by spinning
-  strategies while another strategy is removed or canceled.
 
 Own scripts
 ~~~~~~~~~~~

@@ -418,7 +418,8 @@
   // A two-leg walk on series 0 ask and series 3 bid leaves one commit write alone in each lane's ask queue,
   // while ten four-leg strategies, all on asks, are refused on the locked series 0 ask and keep both lanes
   // reading asks in every issue cycle. Each of them then fills one lot and stops on its own one-lot leg, so its
-  // remaining quantity waits in the buffer while the others spin, and the next walk's write meets it there.
+  // remaining quantity waits in the buffer while the others spin, and the next walk's write meets it there. Their
+  // quantities differ, so a waiting write that took the next walk's quantity shows in the cancel answers.
   task automatic age_forced_write();
     int unsigned prices [4];
     int unsigned quantities [4];
@@ -463,7 +464,7 @@
     walker = with_leg(with_leg(entry_word(0, 5, 50), 0, 1, 0), 1, -1, 3);
     send_strategy(walker);
     for (int i = 0; i < 10; i++) begin
-      word = entry_word(0, 3, 1001);
+      word = entry_word(0, 3 + i, 1001);
       word = with_leg(word, 0, 1, 0);
       word = with_leg(word, 1, 1, 1);
       word = with_leg(word, 2, 1, 2);
@@ -519,15 +520,15 @@
                      after[REFUSED_DISPLACED] - baseline[REFUSED_DISPLACED]));
     end
 
-    // each remaining quantity must have reached the macro: 3 entered, 1 filled
+    // each remaining quantity must have reached the macro: 3 + i entered, 1 filled
     foreach (spinners[i]) begin
       send_strategy(cancel_word(answer_slot[spinners[i]], spinners[i]));
     end
     wait_idle();
     foreach (spinners[i]) begin
-      if (answer_kind[spinners[i]] != REPORT_CANCEL_ACK || answer_quantity[spinners[i]] != 2) begin
-        fail($sformatf("M2: strategy %0d canceled with answer %0d quantity %0d, expected CANCEL_ACK of 2", i,
-                       answer_kind[spinners[i]], answer_quantity[spinners[i]]));
+      if (answer_kind[spinners[i]] != REPORT_CANCEL_ACK || answer_quantity[spinners[i]] != 2 + i) begin
+        fail($sformatf("M2: strategy %0d canceled with answer %0d quantity %0d, expected CANCEL_ACK of %0d", i,
+                       answer_kind[spinners[i]], answer_quantity[spinners[i]], 2 + i));
       end
     end
     north.hold = 0;
@@ -1341,6 +1342,62 @@
       if (answer_kind[victim_order] != REPORT_CANCEL_REJECT || answer_reason[victim_order] != REASON_NOT_FOUND) begin
         fail("a second cancel of one strategy was not answered NOT_FOUND");
       end
+    end
+
+    // a remaining quantity waiting in the buffer while another slot is canceled
+    // The walk takes the only level of its leg and ends without a walker pass, so its remaining 7 lots wait in
+    // the buffer while every pair of the full book is resent and issue reads the limits macro in every cycle. The
+    // cancel is posted meanwhile, and each of the two cancels must answer its own remaining quantity.
+    begin
+      int unsigned prices [4] = '{101, 102, 103, 104};
+      int unsigned quantities [4] = '{3, 0, 0, 0};
+      strategy_word_t walker;
+      leg_word_t last_resend;
+      int walker_slot;
+      int victim = 100;
+      int unsigned victim_order;
+      int unsigned victim_quantity;
+      longint due;
+      north.set_pair(62, 1, prices, quantities);
+      wait_idle();
+      walker = with_leg(entry_word(0, 10, 100), 0, 1, 62);
+      enter_and_wait(walker, walker_slot);
+      wait_idle();
+      if (walker_slot < 0 || reference.slots[victim] == null) begin
+        fail("buffer and cancel: the walker found no slot or the victim slot is empty");
+      end else begin
+        victim_order = reference.slots[victim].order_id;
+        victim_quantity = reference.slots[victim].remaining;
+        due = schedule(4);
+        north.set_level(62, 1, 0, 100, 3, 1, due);
+        for (int pair = pair_of(20, 0); pair <= pair_of(59, 1); pair++) begin
+          north.send_pair(pair, due + 1);
+        end
+        last_resend = north.outbox[north.outbox.size() - 1];
+        wait_first_fill(walker.order_id);
+        send_strategy(cancel_word(victim, victim_order));
+        wait_idle();
+        $display("cycle %0d: buffer and cancel: walker filled %0d at %0d, cancel taken at %0d, last resend at %0d",
+                 cycle, filled_total[walker.order_id], last_fill_cycle[walker.order_id],
+                 strategy_handshake_cycle[victim_order], taken_at(last_resend));
+        if (filled_total[walker.order_id] != 3 || fill_reports_of[walker.order_id] != 1) begin
+          fail("buffer and cancel: the walker did not fill 3 in one step");
+        end
+        if (strategy_handshake_cycle[victim_order] >= taken_at(last_resend)) begin
+          fail("buffer and cancel: the cancel came after the resends, so no issue held the buffer");
+        end
+        if (answer_kind[victim_order] != REPORT_CANCEL_ACK || answer_quantity[victim_order] != victim_quantity) begin
+          fail($sformatf("buffer and cancel: slot %0d canceled with answer %0d quantity %0d, expected %0d", victim,
+                         answer_kind[victim_order], answer_quantity[victim_order], victim_quantity));
+        end
+        send_strategy(cancel_word(walker_slot, walker.order_id));
+        wait_idle();
+        if (answer_kind[walker.order_id] != REPORT_CANCEL_ACK || answer_quantity[walker.order_id] != 7) begin
+          fail($sformatf("buffer and cancel: the walker canceled with answer %0d quantity %0d, expected 7",
+                         answer_kind[walker.order_id], answer_quantity[walker.order_id]));
+        end
+      end
+      drain_and_check("buffer and cancel");
     end
 
     // slot reuse takes the lowest free slot
