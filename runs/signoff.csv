@@ -2,16 +2,32 @@ name,figure,value
 leg_matcher,bench_cycles,12788
 leg_matcher,bench_evals_per_kcycle,970
 leg_matcher,bench_grant_latency_cycles,14
-leg_matcher,cell_area_um2,12314.4
+leg_matcher,cell_area_um2,11328.3
 leg_matcher,core_area_um2,29627
 leg_matcher,die_area_um2,30560.7
 leg_matcher,excepted_endpoints,8
 leg_matcher,exceptions,6
-leg_matcher,hold_slack_ns,0.016602
+leg_matcher,hold_slack_ns,0.011481
 leg_matcher,max_delays_ns,1.111
 leg_matcher,period_ns,1.111
-leg_matcher,power_mw,43.8129
-leg_matcher,setup_slack_ns,0.057601
+leg_matcher,power_mw,43.647
+leg_matcher,setup_slack_ns,0.063876
 leg_matcher,synth_cells,68132
 leg_matcher,timed_endpoints,57956
-leg_matcher,wire_length_um,568665
+leg_matcher,wire_length_um,566949
+leg_matcher_eco,bench_cycles,12788
+leg_matcher_eco,bench_evals_per_kcycle,970
+leg_matcher_eco,bench_grant_latency_cycles,14
+leg_matcher_eco,cell_area_um2,11329.5
+leg_matcher_eco,core_area_um2,29627
+leg_matcher_eco,die_area_um2,30560.7
+leg_matcher_eco,excepted_endpoints,8
+leg_matcher_eco,exceptions,6
+leg_matcher_eco,hold_slack_ns,0.013585
+leg_matcher_eco,max_delays_ns,1.111
+leg_matcher_eco,period_ns,1.111
+leg_matcher_eco,power_mw,43.7966
+leg_matcher_eco,setup_slack_ns,0.059397
+leg_matcher_eco,synth_cells,68132
+leg_matcher_eco,timed_endpoints,57956
+leg_matcher_eco,wire_length_um,566978
