@@ -9,42 +9,66 @@ provide and keep. The ports, words and rules are in *Leg matcher interface*, and
 Views
 -----
 
-``make handoff`` writes the views into ``build/leg_matcher/handoff/``. It builds the final database first if
-needed.
+Chip integration receives the ECO build, the frozen layout after the kit update (see *Leg matcher plan*, section
+ECO headroom, and the run records). ``make handoff`` writes its views into ``build/leg_matcher/eco/handoff/``,
+building the frozen layout, the updated kit views and the ECO first if needed. None of them is committed.
 
 =====================================  ============================================================================
 file                                   contents
 =====================================  ============================================================================
 ``leg_matcher.gds``                    the layout, with the kit's cell and macro layouts merged
 ``leg_matcher.lef``                    the abstract with outline, pins and obstructions, power pins on M9
-``leg_matcher_slow.lib``,              the timing model at SS and at FF
+``leg_matcher_slow.lib``,              the timing model at SS, TT and FF, from the updated kit's Liberty
+``leg_matcher_typical.lib``,
 ``leg_matcher_fast.lib``
-``leg_matcher.v``                      the netlist, with the scan chains stitched
-``leg_matcher_slow.spef``,             the parasitics at each corner
+``leg_matcher.v``                      the netlist, with the scan chains stitched, without fill and taps
+``leg_matcher_slow.spef``,             the parasitics at each corner, extracted with the raised wire capacitance
+``leg_matcher_typical.spef``,
 ``leg_matcher_fast.spef``
-``leg_matcher.sdc``                    the block's functional constraints
+``leg_matcher_func.sdc``,              the constraints of each mode, with the port budgets resolved to numbers
+``leg_matcher_shift.sdc``
 =====================================  ============================================================================
+
+Timing views
+~~~~~~~~~~~~
 
 - Each corner's Liberty and parasitics come from a session with only that corner's libraries loaded, and from
   constraints without a driving cell on the ports. The views therefore carry neither the other corner's delays
-  nor the port driver's delay.
-- The timing model carries the block's clock tree insertion delay. The source latency of each clock belongs to
-  the chip.
+  nor the port driver's delay. The chip's own constraints give the driver.
+- The outputs are timed into a load of 5 fF, as in the block's constraints.
+- The timing model carries the block's clock tree insertion delay, so a port's timing counts from the edge at the
+  clock pin. The source latency of each clock belongs to the chip.
+- The port budgets below hold only if the chip's timing of each neighbour's side fits them.
 - The SRAMs have a typical Liberty view only. Timing through them, in the block's views too, rests on that view
   with a 10% derate and is an estimate.
-- The views handed to chip integration are those of the ECO database, which has taken the kit update.
 
 Pins
 ----
 
-- ``leg_*`` on the north edge, in the gap of the macro row above the center group.
-- ``fill_*`` on the south edge under the center, and ``strat_*`` east of them.
-- AXI4-Lite, clocks, resets and scan on the west edge.
+The pins stand in a margin of 1.08 um between the die edge and the core, on M5 on the north and south edges and on
+M4 on the west edge. The east edge has no pins. Positions are measured from the die's south-west corner.
 
-The north and south pins are on M5 and the west pins on M4, in a margin of 1.08 um between the die edge and the
-core. Their stretches and pitches are in *Leg matcher plan*, section Pins. The pin positions are fixed at RTL
-freeze and the ECO keeps them. The block uses M1 to M7 for signals and keeps M8 and M9 for its power straps, so
-the chip routes no signal over the block.
+=======  =====  ==================  ================  ==========================================================
+edge     layer  ports               span (um)         order
+=======  =====  ==================  ================  ==========================================================
+north    M5     ``leg_valid``,      128.22 - 150.06   west to east: valid, ready, then ``leg_data`` bit 0 to 127
+                ``leg_ready``,
+                ``leg_data``
+south    M5     ``fill_*``          151.31 - 250.00   west to east: valid, ready, then ``fill_data`` bit 0 to 255
+south    M5     ``strat_*``         258.49 - 337.84   west to east: valid, ready, then ``strat_data`` bit 0 to 127
+west     M4     scan                2.36 - 21.18      south to north: ``scan_out`` 15 to 0, ``scan_in`` 15 to 0,
+                                                      ``scan_en``
+west     M4     AXI read            21.80 - 50.60     south to north: R channel, then AR channel, each bus
+                                                      from its top bit
+west     M4     resets and clocks   51.23 - 52.96     south to north: ``axi_rst_n``, ``rst_n``, ``axi_clk``,
+                                                      ``clk``
+west     M4     AXI write           53.58 - 85.93     south to north: B, W and AW channels, each bus from its top
+                                                      bit
+=======  =====  ==================  ================  ==========================================================
+
+The pin positions and their order are fixed at RTL freeze, and the ECO keeps them. The block uses M1 to M7 for
+signals and keeps M8 and M9 for its power straps, so the chip routes no signal over the block. Their stretches
+and pitches are derived in *Leg matcher plan*, section Pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -112,8 +136,13 @@ Scan
 - 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the ``axi_clk`` flops and chains 0 to 14 the
   ``clk`` flops.
 - ``scan_en`` selects shift and is also the test enable of every clock gate. It is held low in functional mode.
+- Chains 0 to 14 each hold the ``clk`` flops of one horizontal band. Once the clock tree stands, each chain is
+  stitched again with the same flops, leaf by leaf of the tree, so its order follows the tree rather than a
+  plain path along the band.
 - The kit's scan flop has only an inverted output, so a chain's data is inverted at every stage. The chip's
   test program must take the chain order and inversions from the netlist.
+- Shift mode holds ``scan_en`` high and runs both clocks at 10 ns, with 3,000 ps of external delay on the scan
+  ports. The project's scan shift simulation shifts every chain of the ECO netlist.
 - The SRAMs are not in the chains.
 
 Power
@@ -130,15 +159,15 @@ Power
   own straps would need a share of the 3%, and the block's grid would then have to be checked against the rest.
 - Each SRAM counts 3.05 mW, so the 8 macros of ``LANES = 2`` count 24.4 mW. The grid was sized against a
   vectorless estimate of 122 mW for the placed design at ``LANES = 4``, well above the 50 mW of the plan.
-- Sign-off run S2 measured 43.8 mW with the workload's activity and a static drop of 1.79% (12.6 mV). The SRAMs'
-  share of both rests on their typical Liberty and the 0.5 mW that the limits add, so it is an estimate.
+- Sign-off run E1 measured 43.8 mW for the ECO build with the workload's activity, and a static drop of 1.79%
+  (12.5 mV) on each rail. The SRAMs' share of both rests on their typical Liberty and the 0.5 mW that the limits
+  add, so it is an estimate.
 
-Not yet delivered
------------------
+Estimates and limits of these notes
+-----------------------------------
 
-- The views come from the frozen layout (die 346.14 x 88.29 um, core 343.98 x 86.13 um), which passed sign-off
-  on the kit as installed in run S2. The outline, the pin positions and the macro placement are frozen with the
-  RTL.
-- The kit-update ECO, and the hand-off of its database, are not written yet. Until they are, ``make handoff``
-  takes the frozen database, which is not signed off on the updated kit.
-- The chain order and inversions are not yet written out for the chip's test program, apart from the netlist.
+- The SRAMs have a typical view only. Their timing, power and share of the drop are estimates, in the block's
+  views too.
+- The drop figure holds for feed points at about the assumed bump rows, and only while no chip grid stands between
+  the bumps and the block.
+- The chain order and inversions are not written out for the chip's test program, apart from the netlist.

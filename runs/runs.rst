@@ -25,6 +25,9 @@ S3     2       whole        +57.6      0         +16.6     n/a       0         6
 R8     2       final        +51.5      0         +11.4     57        0         68.1k  15,328       `final_layout`_
 H3     2       final        +58.1      0         +11.5     48        0         68.1k  15,328       `hold_repair`_
 H3     2       sign-off     +63.9      0         +11.5     48        0         68.1k  15,328       `hold_repair`_
+S4     2       whole        +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+S5     2       whole        +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+E1     2       whole, ECO   +59.4      0         +13.6     n/a       0         68.1k  15,328       `eco`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -36,3 +39,5 @@ route uses 0.25.
 .. _first_signoff: first_signoff.rst
 .. _final_layout: final_layout.rst
 .. _hold_repair: hold_repair.rst
+.. _release: release.rst
+.. _eco: eco.rst
