@@ -4,8 +4,8 @@ Runs
 Every run is of the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup
 uncertainty, hold at the fast corner (FF) with 8 ps. Placed figures use ideal clocks and the placer's wire
 estimate. Final figures use the router's extraction, and the rows marked sign-off come from
-``signoff run --only slack,electrical,clocks`` on the final DEF; the rows marked whole are runs of the whole
-command, and their DRC column is the deck's count of judged markers. Overflow is that of the flow's own global route.
+``signoff run --only slack,electrical,clocks`` on the final DEF; the rows marked whole or release are runs of
+the whole command, and their DRC column is the deck's count of judged markers. Overflow is that of the flow's own global route.
 Area is the synthesized cell area including the macros.
 
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
@@ -28,6 +28,8 @@ H3     2       sign-off     +63.9      0         +11.5     48        0         6
 S4     2       whole        +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
 S5     2       whole        +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
 E1     2       whole, ECO   +59.4      0         +13.6     n/a       0         68.1k  15,328       `eco`_
+S6     2       release      +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+E2     2       release ECO  +59.4      0         +13.6     n/a       0         68.1k  15,328       `release`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own

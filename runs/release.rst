@@ -1,0 +1,141 @@
+Sign-off of the frozen and ECO builds
+=====================================
+
+These runs sign off the layout rebuilt after the hold-repair fix (runs/hold_repair.rst) on the kit as installed,
+and its kit-update ECO on the updated views. Every layout here was built by make from a clean build folder.
+
+Runs
+----
+
+- S4, the whole command on the rebuilt layout H3 at commit ef598a1, whose bench still held the M3 case against the
+  old bound of eight cycles. Every layout, timing and deck check passed, and so did the goal on the die area. The
+  bench, coverage and mutant checks were open on the M3 row of tb/pending, and gate simulation failed on the same
+  case in both netlists, since tb/pending did not list it. This run showed that the layout change itself left
+  nothing open.
+- S5 and E1, the whole command with ``--record`` on a fresh clone of commit 51b9ccc (the held-word bound corrected
+  to 10 cycles), built by make from an empty build folder: S5 with signoff/leg_matcher.toml on the frozen build,
+  E1 with signoff/leg_matcher_eco.toml on the ECO build. The same clone's ``make signoff`` ran every own check.
+  Its two command runs had stopped at once, because the command refuses ``--release`` and ``--record`` together,
+  so the recorded runs were made on their own and the release runs follow them.
+- S6 and E2, the release runs. A second fresh clone, of commit e8272cc, was built by ``make`` from an empty build
+  folder (frozen layout, updated kit views, ECO and hand-off views), then pulled to commit 11ec825, which adds only
+  the record of S5 and E1, so that no stage reran. Its ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS
+  for the frozen build (S6, 29 checks passed, the record among them) and for the ECO build (E2, 30 passed), and
+  every own check and self-test passed. Both builds' DEF files are byte for byte those of S5 and E1.
+
+Results
+-------
+
+==================================  ========================  ========================
+figure                              S5 (frozen)               E1 (ECO)
+==================================  ========================  ========================
+setup ``func`` at SS (ps)           +63.9                     +59.4
+hold at FF (ps)                     +11.5                     +13.6
+setup ``shift`` at SS (ps)          +647.5                    +646.1
+clock skew, port skew (ps)          24.6, 12.1                25.6, 12.9
+power, workload activity (mW)       43.6                      43.8
+static drop                         1.79% (12.5 mV)           1.79% (12.5 mV)
+utilization                         59.3%                     59.3%
+placed instances                    78,358                    78,374
+DRC violations (63 windows)         0                         0
+die area (um2)                      30,560.7                  30,560.7
+checks passed                       28                        29
+==================================  ========================  ========================
+
+- S5 gave SIGNOFF PASS with 28 checks passed, the die area goal included (30,560.7 um2 against 30,561).
+- E1 gave SIGNOFF PASS with 29 checks passed, ``frozen`` among them: 16 cells added, none removed, resized or
+  moved, 32 nets rerouted. The ECO found no banned instance in the frozen layout, since its flow already barred
+  those cells, so the update came down to the raised capacitance. That took the ECO's own setup at SS from +58.1
+  to +52.9 ps and raised hold at FF from +11.0 to +11.4 ps before repair. The repair added 16 LVT hold buffers to
+  get back the 14 ps margin.
+- The default mutant draw killed 30 of 30 and 17 of 20 in control logic in S5 (bars 26 and 14). A second draw
+  with ``--seed 2`` killed 29 of 30 and 19 of 20 on the bench of commit e8272cc. The survivors of the default
+  draw (95, 99, 100) and of the second (1, 90) are argued in the plan, section Surviving mutants.
+
+DRC windows
+-----------
+
+The deck judges 63 of the die's 315 windows of 10 um in each run. On the layout of S5 (its DEF is byte for byte
+the one of S4), we ran ``signoff run --only drc`` with two more seeds, each with its own output folder.
+
+=========  =======  ==========  ============================
+draw       windows  violations  markers of the stock rules
+=========  =======  ==========  ============================
+S5         63       0           48,333
+seed 7     63       0           48,288
+seed 13    63       0           48,369
+=========  =======  ==========  ============================
+
+The three draws may overlap, so they cover at most 189 windows. The rest of the die was not judged by the deck.
+
+Own checks
+----------
+
+The ``make signoff`` of the S5 and E1 clone ran these, each with its self-test, and all passed:
+
+===================================  ==================================================================
+check                                result
+===================================  ==================================================================
+SLVT share, frozen and ECO           2.12% of instances each (1,660 of 78,358 and of 78,374)
+scan shift, frozen and ECO netlists  16 chains, 13,940 of 13,940 scan flops shifted
+four-state reset                     no control output unknown from the eighth reset cycle, RTL, frozen
+                                     and ECO netlists
+clock report, frozen, on the         ``clk`` spread 20.0 ps at SS over 13,842 registers, ``axi_clk``
+clock-tree database                  minus ``clk`` at the crossing +11.7 ps at SS and -6.0 ps at FF
+updated kit views                    capacitance ratios 1.12 on M1 to M5, 1.06 on M6 and M7, 1.00
+                                     elsewhere, no banned cell in any Liberty (60 masters barred)
+banned instances, ECO                0
+macros and supply shapes, ECO        as frozen
+===================================  ==================================================================
+
+Worst paths of S5
+-----------------
+
+Setup at SS, ``func``: the walker's level counter, behind its clock gate, through the carry chain of 16 full
+adders::
+
+    0.3938 ^ u_depth_walker.left[0][0]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_L)
+    0.4746 v u_depth_walker.left[0][0]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_L)
+    0.5534 v _085405_/CON (FAx1_ASAP7_75t_L)
+    ...
+    1.3128 ^ _101462_/SN (FAx1_ASAP7_75t_L)
+    1.3852 v u_depth_walker.left[0][19]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   -0.0330    1.4211   clock uncertainty
+    0.0445    1.4657   clock reconvergence pessimism
+   -0.0166    1.4491   library setup time
+              0.0639   slack (MET)
+
+Hold at FF, ``func``: a scan link between two report queue entries behind different clock gates::
+
+    0.2046 ^ u_report_tx.g_entry[2].stored[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.2472 v u_report_tx.g_entry[3].stored[6]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+    0.2316 ^ u_report_tx.g_entry[3].stored[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0080    0.2396   clock uncertainty
+   -0.0095    0.2301   clock reconvergence pessimism
+    0.0056    0.2357   library hold time
+              0.0115   slack (MET)
+
+Before and after
+----------------
+
+S3 is the last whole run before the hold-repair fix, on the layout R8.
+
+==============================  ===========  ===========  ===========
+figure                          S3           S5           E1
+==============================  ===========  ===========  ===========
+hold buffers                    17,404       4,841        4,857
+placed instances                90,896       78,358       78,374
+cell area without macros (um2)  12,314.4     11,328.3     11,329.5
+power (mW)                      43.8         43.6         43.8
+setup at SS (ps)                +57.6        +63.9        +59.4
+hold at FF (ps)                 +16.6        +11.5        +13.6
+utilization                     62.6%        59.3%        59.3%
+==============================  ===========  ===========  ===========
+
+Not checked
+-----------
+
+- The deck judged three draws of 63 windows each on the frozen layout, and one draw on the ECO's.
+- The SRAMs have typical views only, so their paths, power and share of the drop are estimates.
+- Sign-off's RTL check rests one compare point, ``u_eval_sum.passed``, on random cycles, not a proof.
+- Power and drop use the workload's activity from the bench, which is not the chip's traffic.
