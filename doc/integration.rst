@@ -171,3 +171,6 @@ Estimates and limits of these notes
 - The drop figure holds for feed points at about the assumed bump rows, and only while no chip grid stands between
   the bumps and the block.
 - The chain order and inversions are not written out for the chip's test program, apart from the netlist.
+- In the sessions that write the timing views, which have no driver on the ports, the worst hold reads -0.6 ps
+  at SS and -0.8 ps at TT, and +0.8 ps at FF. Sign-off, with the block's port driver, passes hold at every
+  corner. We have not traced the path, so the chip must time hold at the block's inputs with its own drivers.
