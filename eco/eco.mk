@@ -28,16 +28,20 @@ ECO_KIT_FILES = $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(KIT_DIR)/banned_cells.txt $(
 FLOW_SETTING = $(shell sed -n 's/^$(1) = //p' $(FLOW_DIR)/config.mk)
 ECO_SETUP_MARGIN ?= $(call FLOW_SETTING,export SETUP_SLACK_MARGIN)
 ECO_HOLD_MARGIN ?= $(call FLOW_SETTING,export HOLD_SLACK_MARGIN)
+# Inputs must also meet hold without the port driver, as the hand-off views see them. Routing moved port
+# endpoints by up to 5 ps from the estimate (flow settings, hold margin), hence 5 ps.
+ECO_INPUT_HOLD_MARGIN ?= 5
 ECO_DONT_USE := $(call FLOW_SETTING,override export DONT_USE_CELLS)
 ECO_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
 	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
 	FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
 	DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
-ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_DONT_USE) $(ECO_FILL_CELLS)
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_INPUT_HOLD_MARGIN) $(ECO_DONT_USE) $(ECO_FILL_CELLS)
 
 ECO_ENV = LEG_ROOT=$(LEG_ROOT) KIT_DIR=$(KIT_DIR) ECO_WORK=$(ECO_WORK) ECO_OUT=$(ECO_OUT) ECO_RULES=$(ECO_RULES) \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_FROZEN_SPEF=$(ECO_FROZEN_SPEF) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DONT_USE="$(ECO_DONT_USE)" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT_HOLD_MARGIN=$(ECO_INPUT_HOLD_MARGIN) \
+	ECO_DONT_USE="$(ECO_DONT_USE)" \
 	ECO_FILL_CELLS="$(ECO_FILL_CELLS)"
 
 # CONTENT STAMPS
@@ -163,7 +167,7 @@ check-reset-eco: $(ECO_OUT).def
 
 report-clocks-eco: $(ECO_OUT).def
 	STAGE_DB=$(ECO_OUT).odb STAGE_SPEF=$(ECO_OUT).spef LEG_ROOT=$(LEG_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+		SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" TYPICAL_LIBS="$(call KIT_LIB,$(TYPICAL_LIBS))" \
 		$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl > $(ECO_DIR)/clocks.log 2>&1 || { tail -20 $(ECO_DIR)/clocks.log; exit 1; }
 	grep "^CLOCK" $(ECO_DIR)/clocks.log
 

@@ -41,6 +41,20 @@ if {[worst_slack max slow] < 0 || [worst_slack max fast] < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
 }
 
+report_slack "after repair, before placement"
+
+# INPUT HOLD WITHOUT A PORT DRIVER
+# The chip's timing views carry no port driver, so an input must meet hold with an ideal edge at its pin too,
+# or the views would carry a hold requirement above the neighbour's budget. The views' constraints replace the
+# flow's for this last pass, and it adds buffers on input paths alone: the rest meets the larger flow margin.
+set ::scan_free 0
+read_sdc -mode views $::env(LEG_ROOT)/constraints/leg_matcher_views.sdc
+set_propagated_clock [all_clocks]
+report_slack "without a port driver, before the input pass"
+set_dont_touch $frozen_cells
+repair_timing -hold -hold_margin $::env(ECO_INPUT_HOLD_MARGIN) -hold_missed_only {*}$repair_options
+unset_dont_touch $frozen_cells
+
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Repair may shift a neighbour to make room. Such cells go back to their frozen places, and every unchanged cell
 # is locked while the legalizer runs, so that only new and resized cells move.
@@ -127,5 +141,5 @@ foreach inst [$block getInsts] {
     if {[string match "*_SL" $master]} { incr slvt }
 }
 puts [format "ECO SLVT %d of %d cells (%.2f%%)" $slvt $counted [expr {100.0 * $slvt / $counted}]]
-report_slack "after repair, new nets estimated"
+report_slack "without a port driver, after the input pass, new nets estimated"
 write_db $work/2_repair.odb

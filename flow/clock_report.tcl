@@ -1,14 +1,17 @@
 # DESIGN AND CORNERS
-define_corners slow fast
+set corners {slow typical fast}
+define_corners {*}$corners
 foreach library $::env(SLOW_LIBS) { read_liberty -corner slow $library }
+foreach library $::env(TYPICAL_LIBS) { read_liberty -corner typical $library }
 foreach library $::env(FAST_LIBS) { read_liberty -corner fast $library }
 read_db $::env(STAGE_DB)
 source $::env(LEG_ROOT)/flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
 set ::clock_tree_built 1
+# A routed database is timed on its extracted wires at every corner; read once, a SPEF reaches only one.
 if {$::env(STAGE_SPEF) ne ""} {
-    read_spef $::env(STAGE_SPEF)
+    foreach corner $corners { read_spef -corner $corner $::env(STAGE_SPEF) }
 } else {
     estimate_parasitics -placement
 }
@@ -78,7 +81,7 @@ foreach {clock other} {clk axi_clk axi_clk clk} {
 
 # REPORT
 set means {}
-foreach corner {slow fast} {
+foreach corner $corners {
     foreach clock {clk axi_clk} {
         set registers [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
         set macros [lmap pin $registers { expr {[is_macro [get_cells -of_objects $pin]] ? $pin : [continue]}}]
@@ -90,6 +93,28 @@ foreach corner {slow fast} {
     }
     set gap [expr {[dict get $means $corner axi_clk] - [dict get $means $corner clk]}]
     puts [format "CLOCK crossing %s axi_clk minus clk at the crossing registers %6.1f ps" $corner $gap]
+}
+
+# CROSSING PATHS
+# The worst setup and hold slack of the paths from each clock to the other, at each corner.
+proc worst_crossing {from to side corner} {
+    with_output_to_variable text {
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -scenes $corner -format end -digits 1
+    }
+    set worst ""
+    foreach line [split $text \n] {
+        if {[regexp {\s([-0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    if {$worst eq ""} { error "no $side path from $from to $to at $corner" }
+    return $worst
+}
+foreach corner $corners {
+    foreach {from to} {clk axi_clk axi_clk clk} {
+        puts [format "CLOCK crossing paths %s %s to %s setup %6.1f ps hold %6.1f ps" $corner $from $to \
+            [worst_crossing $from $to max $corner] [worst_crossing $from $to min $corner]]
+    }
 }
 
 # CLOCK CELLS

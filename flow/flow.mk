@@ -231,12 +231,14 @@ report-place: $(RESULTS_DIR)/3_place.def
 	grep -E "^(tns|wns|worst slack)|scan_en drives|overflow|Total" $(BUILD_DIR)/report_place.log
 
 # CLOCK REPORT
-# Latency and spread per clock over all registers, the port registers and the registers of the crossing, at each
-# corner; sign-off counts only some registers, so this report covers the rest.
-CLOCK_STAGE ?= 4_cts
-report-clocks: $(RESULTS_DIR)/4_cts.def
+# Latency and spread per clock over all registers, the port registers and the registers of the crossing, and the
+# slack of the crossing paths, at each corner; sign-off counts only some registers, so this report covers the
+# rest. It reads the routed database and its extraction; CLOCK_STAGE=4_cts gives the tree builder's estimate.
+CLOCK_STAGE ?= 6_final
+report-clocks: $(RESULTS_DIR)/$(CLOCK_STAGE).def
 	STAGE_DB=$(RESULTS_DIR)/$(CLOCK_STAGE).odb STAGE_SPEF=$(wildcard $(RESULTS_DIR)/$(CLOCK_STAGE).spef) \
 		LEG_ROOT=$(LEG_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+		TYPICAL_LIBS="$(TYPICAL_LIBS)" \
 		$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl > $(BUILD_DIR)/clocks_$(CLOCK_STAGE).log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/clocks_$(CLOCK_STAGE).log; exit 1; }
 	grep "^CLOCK" $(BUILD_DIR)/clocks_$(CLOCK_STAGE).log
