@@ -10,10 +10,12 @@ extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $folder/leg_matcher_$corner.spef
 
 # CONSTRAINTS
+# The wires are read first, as in sign-off, because the port budgets take the register nearest the mean clock
+# arrival when the constraints are read; on unextracted wires another register was taken, 3 ps off at SS.
+read_spef $folder/leg_matcher_$corner.spef
 set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
 set ::clock_tree_built 1
 read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_views.sdc
-read_spef $folder/leg_matcher_$corner.spef
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
