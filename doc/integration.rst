@@ -96,9 +96,26 @@ Clocks
 - The crossing between the two clocks lies inside the block and is timed there as if both arrived at their pins
   with no offset. Any skew between the two pins comes out of that crossing's slack, so the chip must balance the
   two clock pins of every slice and time that skew against the block's own figures.
-- Inside the block the ``axi_clk`` tree is balanced to within 12 ps of the ``clk`` tree's mean arrival at the
-  crossing registers.
+- The tree builder balanced the ``axi_clk`` tree to within 12 ps of the ``clk`` tree's mean arrival at the
+  crossing registers, on its wire estimate. On the routed ECO build ``axi_clk`` arrives 31.0 ps after ``clk`` there
+  at SS, 17.8 ps at TT and 8.3 ps at FF, because the ``clk`` trunks were routed on M6 and M7, faster than the
+  estimate. Every path between the clocks keeps at least 17.3 ps of hold and 154 ps of setup slack
+  (runs/handoff_timing.rst).
 - In shift mode both clocks run at 10 ns.
+
+The insertion delay of each clock from its pin to its registers, on the routed ECO build with the raised
+capacitance (clock report K3, mean of the active edges; the SRAM clock pins for ``clk`` lie within 4 ps of its
+mean at each corner):
+
+===========  =======================  =======================  =======================
+clock        SS (ps)                  TT (ps)                  FF (ps)
+===========  =======================  =======================  =======================
+``clk``      372.4 (364.6 to 388.8)   277.6 (270.0 to 288.6)   223.1 (214.9 to 231.1)
+``axi_clk``  399.6 (397.1 to 400.8)   294.6 (292.6 to 296.0)   232.3 (230.4 to 233.7)
+===========  =======================  =======================  =======================
+
+The chip clock unit aligns the two clocks at the block's pins, so these delays matter to it only against the
+neighbours' own trees. The Liberty views carry them already.
 
 Resets
 ------
@@ -171,6 +188,6 @@ Estimates and limits of these notes
 - The drop figure holds for feed points at about the assumed bump rows, and only while no chip grid stands between
   the bumps and the block.
 - The chain order and inversions are not written out for the chip's test program, apart from the netlist.
-- In the sessions that write the timing views, which have no driver on the ports, the worst hold reads -0.6 ps
-  at SS and -0.8 ps at TT, and +0.8 ps at FF. Sign-off, with the block's port driver, passes hold at every
-  corner. We have not traced the path, so the chip must time hold at the block's inputs with its own drivers.
+- Hold at the inputs is met with a minimum input delay of 0 and no driver on the port, counted from the mean clock
+  arrival as in the port budgets. The chip needs to guarantee no minimum arrival beyond that. The sessions that
+  write the views read worst hold +14.76 ps at SS, +8.80 ps at TT and +4.62 ps at FF (runs/handoff_timing.rst).

@@ -337,7 +337,10 @@ Clock trees
 - The tree builder sets no bound between two clocks, and ``axi_clk``, with about 100 registers, comes out about
   200 ps earlier than ``clk`` at the crossing. A step after the tree adds buffers at the ``axi_clk`` root until
   the mean arrival of the ``axi_clk`` registers is within 12 ps of the ``clk`` registers that exchange data with
-  them.
+  them. The balance holds on the tree builder's estimate only. The router lays the ``clk`` trunks on M6 and M7,
+  whose resistance is about 0.6 times the M5 value of the estimate, so routed ``clk`` arrives about 25 ps
+  earlier at SS, while the ``axi_clk`` delay cells do not move. The crossing keeps its slack with that gap
+  (runs/handoff_timing.rst).
 - After the tree the constraints are read again with propagated clocks, so that the port budgets follow the
   tree, and timing is repaired with 20 ps of setup and 14 ps of hold margin. The hold margin is the ECO's 10 ps
   (see `ECO headroom`_) and what routing takes from the estimate, under 2 ps at nearly every endpoint and up to
@@ -845,5 +848,9 @@ frozen RTL and scripts stay as they are.
   every flop, latch, scan flop and clock gate of the SLVT flavour.
 - The ECO swaps each banned instance for the nearest allowed cell of the same function, repairs setup and hold
   with allowed cells, and routes incrementally.
+- Its repair ends with a hold pass under the hand-off views' constraints, which have no port driver, at a margin
+  of 5 ps, the most that routing moved a port endpoint from the estimate. The block so meets hold at its inputs
+  with a minimum input delay of 0 and an ideal edge at the pin, and its views carry no requirement above the
+  budgets.
 - It keeps the outline, the pin positions, the macro placement and the power grid. Its own sign-off
   configuration has the same limits and a table of the frozen geometry.
