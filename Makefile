@@ -14,6 +14,7 @@ include model/model.mk
 include tools/units.mk
 include eco/kit.mk
 include eco/eco.mk
+include scripts/pictures.mk
 
 .PHONY: all handoff test ci ci-function ci-early signoff signoff-command signoff-eco-command bench check-reset check-reset-selftest
 
