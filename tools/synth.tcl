@@ -1,4 +1,5 @@
-# Words: output folder, constraints file, then the RTL files in order.
+# Words: output folder, constraints file, then the RTL files in order. SYNTH_TOP names another top module.
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "leg_matcher"}]
 set out [lindex $argv 0]
 set sdc [lindex $argv 1]
 set sources [lrange $argv 2 end]
@@ -17,7 +18,7 @@ foreach library $::env(SYNTH_LIBS) {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG*}
 
 # RTL
-read_rtl -top leg_matcher $sources
+read_rtl -top $top $sources
 
 # SETTINGS
 set_thread_count 8
@@ -28,7 +29,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -stages $out/stages
-write_netlist $out/leg_matcher.v
+write_netlist $out/$top.v
 report_cell_usage > $out/cell_usage.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 5 > $out/timing.rpt
