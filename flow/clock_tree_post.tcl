@@ -45,11 +45,25 @@ global_connect
 # The chains were stitched by location before the tree stood, so neighbours on a chain often hang on different
 # branches, one of them behind a clock gate, and each such link needs hold buffers. Each chain keeps its flops,
 # but is run leaf by leaf, the leaves in the chain's own east and west order.
-source [file join [file dirname [info script]] plan.tcl]
+source [expr {[info exists ::env(PLAN_TCL)] ? $::env(PLAN_TCL) : [file join [file dirname [info script]] plan.tcl]}]
+# The next flop on a chain. Placement repair may have buffered a flop's output net, so the search goes on
+# behind buffers and inverters; the rewiring below joins SI to the flop's own output again.
 proc scan_next {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                return [$iterm getInst]
+            }
+        }
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni [clock_buffer_masters]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+                    lappend nets [$output getNet]
+                }
+            }
         }
     }
     return ""

@@ -1,7 +1,7 @@
 # DESIGN AT THE TYPICAL CORNER
 foreach library $::env(IR_LIBS) { read_liberty $library }
 read_db $::env(STAGE_DB)
-source $::env(LEG_ROOT)/flow/layer_rc.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(LEG_ROOT)/flow/layer_rc.tcl"}]
 set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
 read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_func.sdc
 estimate_parasitics -placement
@@ -24,11 +24,12 @@ puts "IR macros at 3 mW: $macros"
 # One point on the M9 strap of each rail under each bump: rows at y = 19 and 69 um, VDD straps from x = 37.08 um
 # and VSS straps from x = 12.08 um, every 50 um.
 set supply 0.70
+set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
 foreach net {VDD VSS} first {37.08 12.08} volts [list $supply 0.0] {
     set file $::env(IR_DIR)/$net.vsrc
     set out [open $file w]
     set points 0
-    for {set x $first} {$x < 346.0} {set x [expr {$x + 50.0}]} {
+    for {set x $first} {$x < $die_width} {set x [expr {$x + 50.0}]} {
         foreach y {19.0 69.0} {
             puts $out [format "%.3f, %.3f, 1.6, %.3f" $x $y $volts]
             incr points

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] plan.tcl]
+source [expr {[info exists ::env(PLAN_TCL)] ? $::env(PLAN_TCL) : [file join [file dirname [info script]] plan.tcl]}]
 
 # Finds the one macro whose master is NAME or whose instance name matches it.
 proc plan_macro {pattern} {

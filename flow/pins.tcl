@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] plan.tcl]
+source [expr {[info exists ::env(PLAN_TCL)] ? $::env(PLAN_TCL) : [file join [file dirname [info script]] plan.tcl]}]
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -1,7 +1,7 @@
 # Timing at the slow corner with the placement's wire estimate, congestion by a trial global route.
 foreach library $::env(CHECK_LIBS) { read_liberty $library }
 read_db $::env(STAGE_DB)
-source $::env(LEG_ROOT)/flow/layer_rc.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(LEG_ROOT)/flow/layer_rc.tcl"}]
 set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
 read_sdc $::env(CHECK_SDC)
 estimate_parasitics -placement

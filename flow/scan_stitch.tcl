@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] plan.tcl]
+source [expr {[info exists ::env(PLAN_TCL)] ? $::env(PLAN_TCL) : [file join [file dirname [info script]] plan.tcl]}]
 
 # SCAN CHAINS
 # Sixteen chains by location after global placement: chain 15 holds the axi_clk flops, chains 0 to 14 share the

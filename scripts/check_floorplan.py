@@ -110,12 +110,15 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", "--config", dest="settings", required=True)
+    # A derivative's settings file includes the block's: give both, the block's first.
+    parser.add_argument("--settings", "--config", dest="settings", action="append", required=True)
     parser.add_argument("--plan", default=None)
     parser.add_argument("--stage", choices=("floorplan", "place"), default="place")
     args = parser.parse_args()
-    plan = read_plan(args.plan or os.path.join(os.path.dirname(os.path.abspath(args.settings)), "plan.tcl"))
-    settings = read_settings(args.settings)
+    plan = read_plan(args.plan or os.path.join(os.path.dirname(os.path.abspath(args.settings[-1])), "plan.tcl"))
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sizes = read_lef_sizes()
     design = read_def(args.def_file)
     faults = []
@@ -139,6 +142,9 @@ def main():
     width, height = core[2] - core[0], core[3] - core[1]
     if not 3.6 <= width / height <= 4.4:
         faults.append(f"core is {width:.2f} x {height:.2f} um, not a 4:1 outline with its long axis east-west")
+    if "core_width" in plan and "core_height" in plan:
+        if abs(width - float(plan["core_width"])) > 0.01 or abs(height - float(plan["core_height"])) > 0.01:
+            faults.append(f"core is {width:.2f} x {height:.2f} um, the plan's is {plan['core_width']} x {plan['core_height']} um")
     macros, cells_area, macro_area = {}, 0.0, 0.0
     for name, (master, x, y, orient) in design["components"].items():
         if master not in sizes:
