@@ -15,6 +15,7 @@ include tools/units.mk
 include eco/kit.mk
 include eco/eco.mk
 include scripts/pictures.mk
+include flow/derivative.mk
 
 .PHONY: all handoff test ci ci-function ci-early signoff signoff-command signoff-eco-command bench check-reset check-reset-selftest
 

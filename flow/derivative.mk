@@ -1,0 +1,222 @@
+# The block's scripts with the derivative's settings, plan and grid, on the updated kit. This file uses the
+# variables of flow.mk, kit.mk and eco.mk, so it is included after them.
+DERIVATIVE := leg_matcher_4lane
+DERIVATIVE_CONFIG := $(FLOW_DIR)/$(DERIVATIVE)/config.mk
+DERIVATIVE_PLAN := $(FLOW_DIR)/$(DERIVATIVE)/plan.tcl
+DERIVATIVE_PDN := $(FLOW_DIR)/$(DERIVATIVE)/pdn.tcl
+DERIVATIVE_BUILD := $(LEG_ROOT)/build/$(DERIVATIVE)
+DERIVATIVE_SYNTH := $(DERIVATIVE_BUILD)/synth
+DERIVATIVE_STAMPS := $(DERIVATIVE_BUILD)/stamps
+DERIVATIVE_LAYOUT := $(DERIVATIVE_BUILD)/layout
+DERIVATIVE_RESULTS := $(DERIVATIVE_LAYOUT)/results/asap7/$(DERIVATIVE)/base
+DERIVATIVE_FINAL := $(DERIVATIVE_BUILD)/final
+DERIVATIVE_PLACED_DEF := $(DERIVATIVE_RESULTS)/3_place.def
+DERIVATIVE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEG_ROOT)/design_4lane.json"))["files"]))')
+
+# LIBRARIES
+# The cells' Liberty of the kit update, the macros' of the platform.
+DERIVATIVE_SLOW_LIBS = $(call KIT_LIB,$(SLOW_LIBS))
+DERIVATIVE_TYPICAL_LIBS = $(call KIT_LIB,$(TYPICAL_LIBS))
+DERIVATIVE_FAST_LIBS = $(call KIT_LIB,$(FAST_LIBS))
+DERIVATIVE_LAYER_RC = $(KIT_DIR)/layer_rc.tcl
+DERIVATIVE_KIT_TARGET ?= kit-update
+
+DERIVATIVE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DERIVATIVE_CONFIG) \
+	WORK_HOME=$(DERIVATIVE_LAYOUT) LEG_ROOT=$(LEG_ROOT) KIT_DIR=$(KIT_DIR)
+
+# CONTENT STAMPS
+# As in the block's flow, from the block's settings and the derivative's, section by section.
+DERIVATIVE_SECTION = $(subst $(FLOW_DIR)/config.mk,$(DERIVATIVE_CONFIG),$(call CONFIG_SECTION,$(1)))
+define derivative_stamp
+@mkdir -p $(DERIVATIVE_STAMPS)
+@{ echo "$(2)"; cat $(2); $(call CONFIG_SECTION,$(3)); $(call DERIVATIVE_SECTION,$(3)); } | sha256sum > $(DERIVATIVE_STAMPS)/$(1).new
+@if cmp -s $(DERIVATIVE_STAMPS)/$(1).new $(DERIVATIVE_STAMPS)/$(1).sha; then rm $(DERIVATIVE_STAMPS)/$(1).new; \
+	else mv $(DERIVATIVE_STAMPS)/$(1).new $(DERIVATIVE_STAMPS)/$(1).sha; echo "stage $(1) of $(DERIVATIVE): inputs changed"; fi
+endef
+
+.PHONY: derivative-stamps synth-4lane floorplan-4lane place-gp-4lane place-4lane cts-4lane grt-4lane route-4lane \
+	final-4lane gds-4lane ci-flow-4lane check-floorplan-4lane report-place-4lane ir-drop-4lane report-clocks-4lane \
+	report-final-4lane flow-image-4lane check-slvt-4lane check-banned-4lane check-scan-4lane ci-early-4lane \
+	signoff-4lane-command
+derivative-stamps:
+
+$(DERIVATIVE_STAMPS)/synth.sha: derivative-stamps $(DERIVATIVE_KIT_TARGET)
+	$(call derivative_stamp,synth,$(DERIVATIVE_RTL) $(LEG_ROOT)/design_4lane.json $(SYNTH_SCRIPT) $(CONSTRAINTS) \
+		$(LEG_ROOT)/tools/tools.mk $(DERIVATIVE_SLOW_LIBS))
+
+$(DERIVATIVE_STAMPS)/floorplan.sha: $(DERIVATIVE_STAMPS)/synth.sha derivative-stamps
+	$(call derivative_stamp,floorplan,$(DERIVATIVE_STAMPS)/synth.sha $(FLOORPLAN_SCRIPTS) $(DERIVATIVE_PLAN) $(DERIVATIVE_PDN) \
+		$(DERIVATIVE_LAYER_RC) $(DERIVATIVE_FAST_LIBS),DESIGN$(comma)LIBRARIES$(comma)FLOORPLAN)
+
+$(DERIVATIVE_STAMPS)/place_gp.sha: $(DERIVATIVE_STAMPS)/floorplan.sha derivative-stamps
+	$(call derivative_stamp,place_gp,$(DERIVATIVE_STAMPS)/floorplan.sha $(FLOW_DIR)/scan_stitch.tcl,PLACEMENT)
+
+$(DERIVATIVE_STAMPS)/place.sha: $(DERIVATIVE_STAMPS)/place_gp.sha derivative-stamps
+	$(call derivative_stamp,place,$(DERIVATIVE_STAMPS)/place_gp.sha)
+
+$(DERIVATIVE_STAMPS)/cts.sha: $(DERIVATIVE_STAMPS)/place.sha derivative-stamps
+	$(call derivative_stamp,cts,$(DERIVATIVE_STAMPS)/place.sha $(CLOCK_SCRIPTS),CLOCK TREE)
+
+$(DERIVATIVE_STAMPS)/grt.sha: $(DERIVATIVE_STAMPS)/cts.sha derivative-stamps
+	$(call derivative_stamp,grt,$(DERIVATIVE_STAMPS)/cts.sha $(FLOW_DIR)/route_layers.tcl,ROUTING)
+
+$(DERIVATIVE_STAMPS)/route.sha: $(DERIVATIVE_STAMPS)/grt.sha derivative-stamps
+	$(call derivative_stamp,route,$(DERIVATIVE_STAMPS)/grt.sha)
+
+$(DERIVATIVE_STAMPS)/final.sha: $(DERIVATIVE_STAMPS)/route.sha derivative-stamps
+	$(call derivative_stamp,final,$(DERIVATIVE_STAMPS)/route.sha $(KIT_DIR)/rcx_patterns.rules)
+
+# SYNTHESIS
+synth-4lane: $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v
+
+$(DERIVATIVE_SYNTH)/$(DERIVATIVE).v: $(DERIVATIVE_STAMPS)/synth.sha
+	@test -n "$(DERIVATIVE_RTL)" || { echo "design_4lane.json lists no RTL files"; exit 1; }
+	rm -rf $(DERIVATIVE_SYNTH) && mkdir -p $(DERIVATIVE_SYNTH)
+	SYNTH_TOP=$(DERIVATIVE) SYNTH_LIBS="$(DERIVATIVE_SLOW_LIBS)" $(SYNTH_RUN) $(DERIVATIVE_SYNTH) \
+		$(LEG_ROOT)/constraints/leg_matcher_flow.sdc $(DERIVATIVE_RTL) > $(DERIVATIVE_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(DERIVATIVE_SYNTH)/synth.log; exit 1; }
+	grep -E "$(SYNTH_SUMMARY)" $(DERIVATIVE_SYNTH)/synth.log || true
+
+# FLOORPLAN
+floorplan-4lane: $(DERIVATIVE_RESULTS)/2_floorplan.def
+
+$(DERIVATIVE_RESULTS)/2_floorplan.def: $(DERIVATIVE_STAMPS)/floorplan.sha $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v
+	mkdir -p $(DERIVATIVE_RESULTS)
+	cp $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v $(DERIVATIVE_RESULTS)/1_2_yosys.v
+	cp $(LEG_ROOT)/constraints/leg_matcher_flow.sdc $(DERIVATIVE_RESULTS)/1_2_yosys.sdc
+	$(DERIVATIVE_FLOW) do-1_synth do-floorplan
+	STAGE_DB=$(DERIVATIVE_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(PNR_RUN) $(FLOW_DIR)/write_def.tcl
+
+# PLACEMENT
+place-gp-4lane: $(DERIVATIVE_RESULTS)/3_3_place_gp.def
+
+$(DERIVATIVE_RESULTS)/3_3_place_gp.def: $(DERIVATIVE_STAMPS)/place_gp.sha $(DERIVATIVE_RESULTS)/2_floorplan.def
+	$(DERIVATIVE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	STAGE_DB=$(DERIVATIVE_RESULTS)/3_3_place_gp.odb STAGE_DEF=$@ $(PNR_RUN) $(FLOW_DIR)/write_def.tcl
+
+place-4lane: $(DERIVATIVE_PLACED_DEF)
+
+$(DERIVATIVE_PLACED_DEF): $(DERIVATIVE_STAMPS)/place.sha $(DERIVATIVE_RESULTS)/3_3_place_gp.def
+	$(DERIVATIVE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	STAGE_DB=$(DERIVATIVE_RESULTS)/3_place.odb STAGE_DEF=$@ $(PNR_RUN) $(FLOW_DIR)/write_def.tcl
+
+# CI FLOW AND FLOORPLAN CHECK
+# The block's checks on the placed derivative, its floorplan held to its own plan.
+DERIVATIVE_FLOORPLAN_CHECK = $(PYTHON) $(LEG_ROOT)/scripts/check_floorplan.py --def $(DERIVATIVE_PLACED_DEF) \
+	--settings $(FLOW_DIR)/config.mk --settings $(DERIVATIVE_CONFIG) --plan $(DERIVATIVE_PLAN) --stage place
+ci-flow-4lane: $(DERIVATIVE_PLACED_DEF)
+	@for sdc in $(MODE_SDCS); do \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(DERIVATIVE_RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+			CHECK_LIBS="$(DERIVATIVE_SLOW_LIBS)" $(PNR_RUN) $(FLOW_DIR)/ci_checks.tcl \
+			> $(DERIVATIVE_BUILD)/ci_checks_$$(basename $$sdc .sdc).log 2>&1; \
+		grep "^CI CHECK" $(DERIVATIVE_BUILD)/ci_checks_$$(basename $$sdc .sdc).log || echo "CI CHECKS FAIL: no verdict for $$sdc"; \
+	done | tee $(DERIVATIVE_BUILD)/ci_checks.log
+	! grep -q "FAIL" $(DERIVATIVE_BUILD)/ci_checks.log
+	$(DERIVATIVE_FLOORPLAN_CHECK)
+
+check-floorplan-4lane: $(DERIVATIVE_PLACED_DEF)
+	$(DERIVATIVE_FLOORPLAN_CHECK)
+
+ci-early-4lane: $(DERIVATIVE_PLACED_DEF)
+	signoff run signoff/$(DERIVATIVE).toml -j $(THREADS) --early $(DERIVATIVE_PLACED_DEF) --out $(BUILD)/ci/early_4lane
+
+# CLOCK TREE
+cts-4lane: $(DERIVATIVE_RESULTS)/4_cts.def
+
+$(DERIVATIVE_RESULTS)/4_cts.def: $(DERIVATIVE_STAMPS)/cts.sha $(DERIVATIVE_PLACED_DEF)
+	$(DERIVATIVE_FLOW) do-4_1_cts do-4_cts
+	STAGE_DB=$(DERIVATIVE_RESULTS)/4_cts.odb STAGE_DEF=$@ $(PNR_RUN) $(FLOW_DIR)/write_def.tcl
+
+# ROUTING
+grt-4lane: $(DERIVATIVE_RESULTS)/5_1_grt.odb
+
+$(DERIVATIVE_RESULTS)/5_1_grt.odb: $(DERIVATIVE_STAMPS)/grt.sha $(DERIVATIVE_RESULTS)/4_cts.def
+	$(DERIVATIVE_FLOW) do-5_1_grt
+
+route-4lane: $(DERIVATIVE_RESULTS)/5_route.odb
+
+$(DERIVATIVE_RESULTS)/5_route.odb: $(DERIVATIVE_STAMPS)/route.sha $(DERIVATIVE_RESULTS)/5_1_grt.odb
+	$(DERIVATIVE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE, DEF AND GDS
+# The final report stage extracts with the raised rules.
+final-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def $(DERIVATIVE_FINAL)/$(DERIVATIVE).gds
+
+$(DERIVATIVE_RESULTS)/6_final.def: $(DERIVATIVE_STAMPS)/final.sha $(DERIVATIVE_RESULTS)/5_route.odb
+	$(DERIVATIVE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(DERIVATIVE_RESULTS)/6_final.gds: $(DERIVATIVE_RESULTS)/6_final.def
+	$(DERIVATIVE_FLOW) do-gds
+
+$(DERIVATIVE_FINAL)/$(DERIVATIVE).def: $(DERIVATIVE_RESULTS)/6_final.def
+	mkdir -p $(DERIVATIVE_FINAL)
+	cp $< $@
+	cp $(DERIVATIVE_RESULTS)/6_final.v $(DERIVATIVE_FINAL)/$(DERIVATIVE).v
+
+$(DERIVATIVE_FINAL)/$(DERIVATIVE).gds: $(DERIVATIVE_RESULTS)/6_final.gds
+	mkdir -p $(DERIVATIVE_FINAL)
+	cp $< $@
+
+gds-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).gds
+
+# PLACED REPORTS
+report-place-4lane: $(DERIVATIVE_PLACED_DEF)
+	STAGE_DB=$(DERIVATIVE_RESULTS)/3_place.odb CHECK_SDC=$(LEG_ROOT)/constraints/leg_matcher_flow.sdc \
+		CHECK_LIBS="$(DERIVATIVE_SLOW_LIBS)" LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) LEG_ROOT=$(LEG_ROOT) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CONGESTION_REPORT=$(DERIVATIVE_BUILD)/congestion.rpt \
+		$(PNR_RUN) $(FLOW_DIR)/report_place.tcl > $(DERIVATIVE_BUILD)/report_place.log 2>&1
+	grep -E "^(tns|wns|worst slack)|scan_en drives|overflow|Total" $(DERIVATIVE_BUILD)/report_place.log
+
+# STATIC IR DROP
+# On the placed database at the typical corner, fed from the bump plan extended over the wider outline.
+DERIVATIVE_IR_STAGE ?= 3_place
+ir-drop-4lane: $(DERIVATIVE_PLACED_DEF)
+	STAGE_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_IR_STAGE).odb LEG_ROOT=$(LEG_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		IR_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" IR_DIR=$(DERIVATIVE_BUILD)/ir_drop LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) \
+		$(PNR_RUN) $(FLOW_DIR)/ir_drop.tcl > $(DERIVATIVE_BUILD)/ir_drop.log 2>&1 \
+		|| { tail -20 $(DERIVATIVE_BUILD)/ir_drop.log; exit 1; }
+	grep "^IR" $(DERIVATIVE_BUILD)/ir_drop.log
+
+# CLOCK REPORT
+DERIVATIVE_CLOCK_STAGE ?= 6_final
+report-clocks-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).def
+	STAGE_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).odb \
+		STAGE_SPEF=$(wildcard $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).spef) LEG_ROOT=$(LEG_ROOT) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
+		TYPICAL_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" \
+		$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl > $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log 2>&1 \
+		|| { tail -20 $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log; exit 1; }
+	grep "^CLOCK" $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log
+
+# FINAL TIMING
+# Both modes at SS and FF on the extraction with the raised rules.
+report-final-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
+	@for sdc in leg_matcher_func leg_matcher_shift; do \
+		STAGE_DB=$(DERIVATIVE_RESULTS)/6_final.odb STAGE_SPEF=$(DERIVATIVE_RESULTS)/6_final.spef \
+			MODE_SDC=$(LEG_ROOT)/constraints/$$sdc.sdc LEG_ROOT=$(LEG_ROOT) SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
+			FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" $(PNR_RUN) $(FLOW_DIR)/report_final.tcl \
+			> $(DERIVATIVE_BUILD)/final_$$sdc.log 2>&1 || { tail -20 $(DERIVATIVE_BUILD)/final_$$sdc.log; exit 1; }; \
+		grep "^SLACK" $(DERIVATIVE_BUILD)/final_$$sdc.log; \
+	done
+
+# OWN CHECKS
+check-slvt-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
+	$(PYTHON) $(LEG_ROOT)/scripts/slvt_share.py --limit 32 $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
+
+check-banned-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
+	$(BANNED_COUNT) $(DERIVATIVE_FINAL)/$(DERIVATIVE).def $(DERIVATIVE_FINAL)/$(DERIVATIVE).v
+
+check-scan-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(DERIVATIVE_FINAL)/$(DERIVATIVE).v \
+		SCAN_DIR=$(DERIVATIVE_BUILD)/scan_shift
+
+# PICTURE
+DERIVATIVE_IMAGE_STAGE ?= 3_place
+flow-image-4lane:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		STAGE_DEF=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_IMAGE_STAGE).def \
+		IMAGE=$(DERIVATIVE_BUILD)/$(DERIVATIVE_IMAGE_STAGE).png $(IMAGE_EXE) -exit -no_splash $(FLOW_DIR)/image.tcl
+
+# SIGN-OFF
+signoff-4lane-command:
+	signoff run signoff/$(DERIVATIVE).toml -j 4 $(SIGNOFF_FLAGS)
