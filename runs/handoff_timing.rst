@@ -100,9 +100,11 @@ FF      238.5 / 232.5 / -6.0        220.2 / 232.1 / +11.9       224.4 / 232.7 / 
 Cause: ``clk`` came out of routing 25 ps faster at SS, and ``axi_clk`` did not move. A ``clk`` crossing register
 (``u_csr.g_counter[14].count[23]``) sits behind a trunk of five levels across the die. Its stage delays at SS fell
 from 29.7, 46.1, 52.5, 53.8 and 49.0 ps to 27.0, 39.6, 49.3, 50.0 and 44.2 ps, and the leaf levels did not change.
-The tree builder estimates clock wires with the M5 values (0.0193 ohm/um), while the router put these trunks on
-M6 and M7 (for example 87 um of M6 and 12 um of M7 on ``clknet_1_0_0_clk``), whose resistance is 0.0119 and
-0.0125 ohm/um, and the root's double spacing lowers its extracted load (16.4 to 12.3 fF). The ``axi_clk``
+The tree builder priced these trunks on the clock layers that the floorplan sets, M4 to M7, whose M4 and M5
+resistance is 0.0203 and 0.0193 ohm/um, while the router put them on M6 and M7 (for example 87 um of M6 and
+12 um of M7 on ``clknet_1_0_0_clk``), at 0.0119 and 0.0125 ohm/um. The root's double spacing also lowers its
+extracted load (16.4 to 12.3 fF). The four-lane derivative's runs showed that the tree builder's price follows
+those routing layers and not the clock wire value that the tree script sets (runs/derivative_layout.rst). The ``axi_clk``
 insertion is a chain of BUFx4 delay cells with wires of a few microns, which the balancing step after the tree
 added, so routing does not change it. The raised capacitance of the ECO adds 6.8 ps back to ``clk`` at SS. No
 buffer of the ECO's repair sits on a clock net.
