@@ -2,7 +2,9 @@
 SYNTH_EXE := gatesyn
 SYNTH_SCRIPT := $(LEG_ROOT)/tools/synth.tcl
 SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
-SYNTH_REF_RUN = $(SYNTH_EXE) ref --top leg_matcher --remove-port scan_out --threads 8 $(addprefix --lib ,$(SYNTH_LIBS))
+# The reference of a top module (first argument) on a list of Liberty files (second).
+SYNTH_REF = $(SYNTH_EXE) ref --top $(1) --remove-port scan_out --threads 8 $(addprefix --lib ,$(2))
+SYNTH_REF_RUN = $(call SYNTH_REF,leg_matcher,$(SYNTH_LIBS))
 SYNTH_LIBS = $(SLOW_LIBS)
 # Lines of the synthesis log worth printing: the size and timing summary and the warnings.
 SYNTH_SUMMARY := FLOW-040|Warning
@@ -18,6 +20,9 @@ EQUIV_EXE := eqcheck
 EQUIV_JOB := $(LEG_ROOT)/tools/eqcheck_job.yaml
 EQUIV_NETLIST_SCRIPT := $(LEG_ROOT)/tools/eqcheck_netlist.tcl
 EQUIV_RUN = $(EQUIV_EXE) --config
+# The job file of a top module (first argument) on a list of Liberty files (second).
+EQUIV_JOB_FOR = sed -e 's|LIBERTY_FILES|[$(shell echo $(2) | sed 's/ /, /g')]|' \
+	-e 's|^\(verilog_design[12]_top:\) leg_matcher$$|\1 $(1)|' $(EQUIV_JOB)
 
 # SIMULATION
 # Netlists run from X with the kit's cell models and no specify blocks.
