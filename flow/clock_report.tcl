@@ -5,8 +5,11 @@ foreach library $::env(SLOW_LIBS) { read_liberty -corner slow $library }
 foreach library $::env(TYPICAL_LIBS) { read_liberty -corner typical $library }
 foreach library $::env(FAST_LIBS) { read_liberty -corner fast $library }
 read_db $::env(STAGE_DB)
-source $::env(LEG_ROOT)/flow/layer_rc.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(LEG_ROOT)/flow/layer_rc.tcl"}]
 set_wire_rc -clock -layer M5
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+    set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
+}
 set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
 set ::clock_tree_built 1
 # A routed database is timed on its extracted wires at every corner; read once, a SPEF reaches only one.

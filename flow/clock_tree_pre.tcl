@@ -1,6 +1,12 @@
 # CLOCK WIRE ESTIMATE
 # The tree runs on M5 and above, far less resistive than the platform's figure for clock wires.
 set_wire_rc -clock -layer M5
+# The estimate prices clock trunks by the clock layers of the routing settings, which the floorplan set to M4 to
+# M7. A build whose trunks are routed elsewhere names those layers in CLOCK_TRUNK_LAYERS, so that the tree and
+# the axi_clk balance below are built on their resistance.
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+    set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
+}
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well before the registers. Their clock pins

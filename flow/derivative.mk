@@ -37,7 +37,8 @@ endef
 .PHONY: derivative-stamps synth-4lane floorplan-4lane place-gp-4lane place-4lane cts-4lane grt-4lane route-4lane \
 	final-4lane gds-4lane ci-flow-4lane check-floorplan-4lane report-place-4lane ir-drop-4lane report-clocks-4lane \
 	report-final-4lane flow-image-4lane check-slvt-4lane check-banned-4lane check-scan-4lane ci-early-4lane \
-	signoff-4lane-command
+	signoff-4lane-command handoff-4lane equiv-4lane check-reset-4lane check-reset-4lane-selftest \
+	check-scan-4lane-selftest check-floorplan-4lane-selftest
 derivative-stamps:
 
 $(DERIVATIVE_STAMPS)/synth.sha: derivative-stamps $(DERIVATIVE_KIT_TARGET)
@@ -117,8 +118,31 @@ ci-flow-4lane: $(DERIVATIVE_PLACED_DEF)
 check-floorplan-4lane: $(DERIVATIVE_PLACED_DEF)
 	$(DERIVATIVE_FLOORPLAN_CHECK)
 
+# The check must refuse a layout whose core is one row short of the plan's.
+check-floorplan-4lane-selftest:
+	@mkdir -p $(DERIVATIVE_BUILD)
+	$(PYTHON) $(LEG_ROOT)/scripts/check_floorplan.py --def $(LEG_ROOT)/tests/cases/floorplan_wrong_core.def \
+		--settings $(FLOW_DIR)/config.mk --settings $(DERIVATIVE_CONFIG) --plan $(DERIVATIVE_PLAN) --stage place \
+		> $(DERIVATIVE_BUILD)/floorplan_selftest.log 2>&1; test $$? -eq 1
+	cat $(DERIVATIVE_BUILD)/floorplan_selftest.log
+	grep -q "core is 383.40 x 95.58 um, the plan's is 383.40 x 95.85 um" $(DERIVATIVE_BUILD)/floorplan_selftest.log
+	grep -q "CHECK FLOORPLAN FAIL: 1 faults" $(DERIVATIVE_BUILD)/floorplan_selftest.log
+
 ci-early-4lane: $(DERIVATIVE_PLACED_DEF)
 	signoff run signoff/$(DERIVATIVE).toml -j $(THREADS) --early $(DERIVATIVE_PLACED_DEF) --out $(BUILD)/ci/early_4lane
+
+# EQUIVALENCE
+# The placed netlist against the derivative's RTL, as for the block: in the real build folder, inputs one below.
+DERIVATIVE_EQUIV = $(realpath $(DERIVATIVE_BUILD))/equivalence
+equiv-4lane: $(DERIVATIVE_PLACED_DEF)
+	rm -rf $(DERIVATIVE_EQUIV) && mkdir -p $(DERIVATIVE_EQUIV)/in
+	$(call SYNTH_REF,$(DERIVATIVE),$(DERIVATIVE_SLOW_LIBS)) -o $(DERIVATIVE_EQUIV)/in/reference.v $(DERIVATIVE_RTL) \
+		> $(DERIVATIVE_EQUIV)/reference.log 2>&1 || { tail -20 $(DERIVATIVE_EQUIV)/reference.log; exit 1; }
+	EQUIV_DB=$(DERIVATIVE_RESULTS)/3_place.odb EQUIV_NETLIST=$(DERIVATIVE_EQUIV)/in/netlist.v \
+		$(PNR_RUN) $(EQUIV_NETLIST_SCRIPT) > $(DERIVATIVE_EQUIV)/netlist.log 2>&1
+	cp -r $(DERIVATIVE_SYNTH)/stages $(DERIVATIVE_EQUIV)/in/stages
+	$(call EQUIV_JOB_FOR,$(DERIVATIVE),$(DERIVATIVE_SLOW_LIBS)) > $(DERIVATIVE_EQUIV)/job.yaml
+	cd $(DERIVATIVE_EQUIV) && $(EQUIV_RUN) job.yaml
 
 # CLOCK TREE
 cts-4lane: $(DERIVATIVE_RESULTS)/4_cts.def
@@ -178,12 +202,15 @@ ir-drop-4lane: $(DERIVATIVE_PLACED_DEF)
 	grep "^IR" $(DERIVATIVE_BUILD)/ir_drop.log
 
 # CLOCK REPORT
+# CLOCK_STAGE 4_cts gives the tree builder's estimate, on the layers that its settings price the trunks by.
 DERIVATIVE_CLOCK_STAGE ?= 6_final
+DERIVATIVE_TRUNK_LAYERS := $(shell sed -n 's/^export CLOCK_TRUNK_LAYERS = //p' $(DERIVATIVE_CONFIG))
 report-clocks-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).def
 	STAGE_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).odb \
 		STAGE_SPEF=$(wildcard $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).spef) LEG_ROOT=$(LEG_ROOT) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
 		TYPICAL_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" \
+		LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) CLOCK_TRUNK_LAYERS=$(DERIVATIVE_TRUNK_LAYERS) \
 		$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl > $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log 2>&1 \
 		|| { tail -20 $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log; exit 1; }
 	grep "^CLOCK" $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log
@@ -206,9 +233,34 @@ check-slvt-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
 check-banned-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
 	$(BANNED_COUNT) $(DERIVATIVE_FINAL)/$(DERIVATIVE).def $(DERIVATIVE_FINAL)/$(DERIVATIVE).v
 
+# Every one of the 16 chains is shifted through the final netlist of the derivative's own top.
+DERIVATIVE_SCAN = $(PYTHON) $(LEG_ROOT)/scripts/scan_shift.py --netlist $(DERIVATIVE_FINAL)/$(DERIVATIVE).v --top $(DERIVATIVE) \
+	--cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models "$(wildcard $(LEG_ROOT)/rtl/models/*.sv)" \
+	--simulate "$(SIM_NETLIST_RUN)"
 check-scan-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(DERIVATIVE_FINAL)/$(DERIVATIVE).v \
-		SCAN_DIR=$(DERIVATIVE_BUILD)/scan_shift
+	$(DERIVATIVE_SCAN) --work $(DERIVATIVE_BUILD)/scan_shift
+
+# A copy whose middle scan flop takes its scan input from scan_en must fail on that chain alone.
+check-scan-4lane-selftest: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
+	$(DERIVATIVE_SCAN) --work $(DERIVATIVE_BUILD)/scan_shift_broken --break-one \
+		> $(DERIVATIVE_BUILD)/scan_shift_broken.log 2>&1; test $$? -eq 1
+	cat $(DERIVATIVE_BUILD)/scan_shift_broken.log
+	test $$(grep -c "does not follow" $(DERIVATIVE_BUILD)/scan_shift_broken.log) -eq 1
+
+# FOUR-STATE RESET
+# The RTL at four lanes and the final netlist, with the bench on the derivative's top.
+DERIVATIVE_XCHECK = $(PYTHON) $(LEG_ROOT)/scripts/reset_xcheck.py --design $(LEG_ROOT)/design_4lane.json \
+	--cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --simulate "$(SIM_RTL_RUN)"
+check-reset-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
+	$(DERIVATIVE_XCHECK) --work $(DERIVATIVE_BUILD)/xcheck/rtl
+	$(DERIVATIVE_XCHECK) --work $(DERIVATIVE_BUILD)/xcheck/netlist --netlist $(DERIVATIVE_FINAL)/$(DERIVATIVE).v
+
+# A copy of the four-lane RTL whose series-map sweep counter has no reset must fail.
+check-reset-4lane-selftest:
+	@mkdir -p $(DERIVATIVE_BUILD)/xcheck
+	$(DERIVATIVE_XCHECK) --work $(DERIVATIVE_BUILD)/xcheck/lost --lose-reset > $(DERIVATIVE_BUILD)/xcheck/lost.log 2>&1; \
+		test $$? -eq 1
+	grep "XCHECK FAIL" $(DERIVATIVE_BUILD)/xcheck/lost.log
 
 # PICTURE
 DERIVATIVE_IMAGE_STAGE ?= 3_place
@@ -216,6 +268,28 @@ flow-image-4lane:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		STAGE_DEF=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_IMAGE_STAGE).def \
 		IMAGE=$(DERIVATIVE_BUILD)/$(DERIVATIVE_IMAGE_STAGE).png $(IMAGE_EXE) -exit -no_splash $(FLOW_DIR)/image.tcl
+
+# HAND-OFF VIEWS
+# The block's view scripts on the routed database, with the updated Liberty and the raised extraction rules, each
+# corner in a session of its own and every file under the derivative's name.
+DERIVATIVE_HANDOFF := $(DERIVATIVE_BUILD)/handoff
+DERIVATIVE_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEG_ROOT=$(LEG_ROOT) STAGE_DB=$(DERIVATIVE_RESULTS)/6_final.odb \
+	VIEW_RULES=$(KIT_DIR)/rcx_patterns.rules VIEW_DIR=$(DERIVATIVE_HANDOFF) VIEW_NAME=$(DERIVATIVE) $(PNR_RUN)
+handoff-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def $(DERIVATIVE_FINAL)/$(DERIVATIVE).gds
+	rm -rf $(DERIVATIVE_HANDOFF) && mkdir -p $(DERIVATIVE_HANDOFF)
+	for corner in slow typical fast; do \
+		libs="$(DERIVATIVE_SLOW_LIBS)"; [ $$corner = typical ] && libs="$(DERIVATIVE_TYPICAL_LIBS)"; \
+		[ $$corner = fast ] && libs="$(DERIVATIVE_FAST_LIBS)"; \
+		VIEW_CORNER=$$corner VIEW_LIBS="$$libs" $(DERIVATIVE_VIEW) $(FLOW_DIR)/handoff_views.tcl \
+			> $(DERIVATIVE_HANDOFF)/views_$$corner.log 2>&1 || { tail -20 $(DERIVATIVE_HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		VIEW_MODE=$$mode VIEW_LIBS="$(DERIVATIVE_SLOW_LIBS)" $(DERIVATIVE_VIEW) $(FLOW_DIR)/handoff_sdc.tcl \
+			> $(DERIVATIVE_HANDOFF)/sdc_$$mode.log 2>&1 || { tail -20 $(DERIVATIVE_HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(DERIVATIVE_FINAL)/$(DERIVATIVE).gds $(DERIVATIVE_HANDOFF)/$(DERIVATIVE).gds
+	cp $(DERIVATIVE_FINAL)/$(DERIVATIVE).v $(DERIVATIVE_HANDOFF)/$(DERIVATIVE).v
+	ls -l $(DERIVATIVE_HANDOFF)
 
 # SIGN-OFF
 signoff-4lane-command:

@@ -1,13 +1,14 @@
 # DESIGN
 set mode $::env(VIEW_MODE)
 set folder $::env(VIEW_DIR)
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "leg_matcher"}]
 foreach library $::env(VIEW_LIBS) { read_liberty $library }
 read_db $::env(STAGE_DB)
-read_spef $folder/leg_matcher_slow.spef
+read_spef $folder/${name}_slow.spef
 
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival at the port registers, so they are resolved here on the
 # routed tree and written out as plain numbers.
 set ::clock_tree_built 1
 read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_$mode.sdc
-write_sdc $folder/leg_matcher_$mode.sdc
+write_sdc $folder/${name}_$mode.sdc

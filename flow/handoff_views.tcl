@@ -1,18 +1,19 @@
 # DESIGN
 set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_DIR)
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "leg_matcher"}]
 foreach library $::env(VIEW_LIBS) { read_liberty $library }
 read_db $::env(STAGE_DB)
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $folder/leg_matcher_$corner.spef
+write_spef $folder/${name}_$corner.spef
 
 # CONSTRAINTS
 # The wires are read first, as in sign-off, because the port budgets take the register nearest the mean clock
 # arrival when the constraints are read; on unextracted wires another register was taken, 3 ps off at SS.
-read_spef $folder/leg_matcher_$corner.spef
+read_spef $folder/${name}_$corner.spef
 set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
 set ::clock_tree_built 1
 read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_views.sdc
@@ -23,9 +24,9 @@ report_worst_slack -min
 # TIMING VIEW
 # The model carries the tree's insertion delay; the source latency belongs to the chip.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name leg_matcher_$corner $folder/leg_matcher_$corner.lib
+write_timing_model -library_name ${name}_$corner $folder/${name}_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $folder/leg_matcher.lef
+    write_abstract_lef -bloat_occupied_layers $folder/$name.lef
 }

@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--cells", required=True, help="folder of the kit's Verilog cell models")
     parser.add_argument("--simulate", required=True, help="simulator command, to which the top and files are added")
     parser.add_argument("--lose-reset", action="store_true", help="simulate a copy that misses one reset")
+    parser.add_argument("--top", help="top module, when not the design file's own")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.abspath(args.design))
@@ -59,6 +60,16 @@ def main():
     cells = os.path.join(work, "cells.v")
     cell_models(args.cells, cells)
     bench = os.path.join(root, "tb", "reset_xcheck_tb.sv")
+    top = args.top or design.get("top", "leg_matcher")
+    if top != "leg_matcher":
+        with open(bench) as handle:
+            text = handle.read()
+        changed = re.sub(r"^(\s*)leg_matcher(\s+dut\b)", rf"\g<1>{top}\g<2>", text, count=1, flags=re.M)
+        if changed == text:
+            raise SystemExit(f"XCHECK FAIL: no leg_matcher instance in {bench} to take {top}")
+        bench = os.path.join(work, f"reset_xcheck_tb_{top}.sv")
+        with open(bench, "w") as handle:
+            handle.write(changed)
 
     # SIMULATION
     command = shlex.split(args.simulate) + ["reset_xcheck_tb", bench, *sources, *models, cells]

@@ -51,14 +51,14 @@ def break_one(text):
     return text[:flop.start(1)] + body + text[flop.end(1):]
 
 
-def testbench(ports, cycles, seed):
+def testbench(ports, cycles, seed, top):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     for direction, width, name in ports:
         lines.append(f"  {'logic' if direction == 'input' else 'wire'} {width} {name};")
     lines += [
         "  integer out_file;",
         "  integer cycle;",
-        "  leg_matcher dut (.*);",
+        f"  {top} dut (.*);",
         "  always #5 clk = ~clk;",
         "  assign axi_clk = clk;",
         "  initial begin",
@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command, to which the top and files are added")
     parser.add_argument("--break-one", action="store_true", help="shift a copy with one chain broken")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--top", default="leg_matcher")
     args = parser.parse_args()
 
     # NETLIST
@@ -136,7 +137,7 @@ def main():
     cycles = 2 * flops // CHAINS + 400
     bench = os.path.join(args.work, "scan_shift_tb.sv")
     with open(bench, "w") as handle:
-        handle.write(testbench(top_ports(text, "leg_matcher"), cycles, args.seed))
+        handle.write(testbench(top_ports(text, args.top), cycles, args.seed, args.top))
 
     trace = os.path.join(args.work, "shift.txt")
     if os.path.exists(trace):

@@ -1,0 +1,188 @@
+Layout of the four-lane derivative (Q1 to Q7)
+=============================================
+
+``leg_matcher_4lane`` is the frozen RTL at ``LANES = 4`` on the updated kit, built with ``make final-4lane`` from
+the derivative's own plan, grid and settings. Q1 is its first build on the committed plan. Q2 to Q7 changed its
+settings as below, and each was rebuilt by the same make target from the first stage whose inputs changed. Timing
+is at SS with 5% OCV and 33 ps of setup uncertainty, hold at FF. Placed figures use ideal clocks and the placer's
+wire estimate on the raised layer RC.
+
+First placement (Q1)
+--------------------
+
+Synthesis gave 74,645 cells, 15,644 of them registers, 19,053 um2 with the macros. ``make report-place-4lane``
+on the placed database::
+
+    tns max -40.27
+    wns max -19.73
+    u_core.g_lane[3].u_lane.word_triple[33]$_DFF_P_/D   1049.63  1069.36  -19.73 (VIOLATED)
+    u_core.u_depth_walker.settled[2][31]$_DFF_P_/D       1055.09  1068.48  -13.39 (VIOLATED)
+    u_core.u_depth_walker.settled[2][30]$_DFF_P_/D       1049.65  1055.89   -6.24 (VIOLATED)
+
+Both paths stay inside one unit: the carry chain into lane 3's ``word_triple`` and the walker's 32-bit ripple sum
+into ``settled``. No path between the lanes and the centre is among the worst. The south band is filled to 50 to
+60% of its area (10 um bins of ``3_place.def``) from x = 20 um to x = 330 um, and the band east of x = 340 um and
+the west zone below y = 30 um hold under 15%.
+
+Global-route overflow
+---------------------
+
+The flow's global route of Q1 ended with two gcell edges over the adjusted capacity, on M6, both with free tracks.
+The tightest area was at (264.5, 38.8) um, under the limit macro, at 103% of what detailed routing can fill.
+Detailed routing then had no violation.
+
+We counted the global-route guides of ``route.guide`` that cross each column. Under the descriptor and limit macros
+(x = 240 to 275 um) the horizontal guides use up to 106% of the adjusted M4 tracks and 85% of the M6 tracks in the
+rows y = 30 to 50 um, about 1.5 times the use of the rows y = 5 to 25 um in the same columns. Of the 108 nets that
+cross x = 265.9 um between y = 35 and 40 um, 75 span less than 40 um, so the demand is local. The cells there are
+the issue logic of ``u_series_scan`` and the slot finder of ``u_strategy_book``: the 256-bit pending, busy,
+reserve, above and slot-valid vectors and their prefix OR networks (``lowest_set``, eight levels). The placer lays
+each vector with its bit index along x (correlation 0.87 to 0.90 over x = 227 to 288 um), so about 255 wires of
+each network cross the middle of its span whatever the cell density. The macros above block M1 to M4, and the
+report queue fills the lower half of the band, so these wires have only the upper rows.
+
+* Q2: a partial placement blockage of 45% under the centre group, from the series map's pin edge to the
+  order-ID macro. The placer applies its 60% target on top of it, so the zone came out at about 22%, and
+  legalization treated the blockage as a hard one (303 taps under it), so the run stopped at detailed placement.
+* Q3: the same zone at 75%, removed again before legalization. The zone's density fell from 55 to 40% and the
+  placed WNS rose to -11.4 ps, but the nets crossing the hot rows stayed at 107 and the overflow at two edges,
+  now at (267.9, 38.8) um at 104%. A lower density does not shorten the networks' wires.
+* Q4: Q3 with the limit channel widened from 12 to 24 um, taken from the leg gap (55.42 to 43.42 um). The
+  overflow moved to the series map's west edge (169.9, 46.7) um and grew to 31 edges, because the leg gap carries
+  the traffic of lanes 0 and 1 to the centre. The placed WNS fell to -40.2 ps and the VDD drop rose to 3.69%.
+  Rejected, and the zone of Q2 and Q3 went with it.
+* Q5: the placer's routability aim, ``-routability_target_rc_metric 0.9`` in ``GLOBAL_PLACEMENT_ARGS`` of the
+  derivative's settings. The placer swells the cells of crowded bins until its trial route meets this aim. In
+  Q1 that route had read its most crowded 1% of the bins at 99% of the default aim (1.0), so no cell swelled,
+  while the flow's route after the clock tree and hold repair overflowed. With 0.9 the flow's route has no edge
+  over capacity.
+
+=========================================  =============  =============  =============  =============
+figure                                     Q1             Q3             Q4             Q5
+=========================================  =============  =============  =============  =============
+global route, edges over capacity          2 (M6)         2 (M6)         31             0
+tightest area, share of what fits          103%           104%           101%           95%
+placed WNS / TNS (ps)                      -19.7 / -40.3  -11.4 / -17.7  -40.2 / -75.0  -38.9 / -62.9
+trial route of ``report-place``, overflow  797            1,656          5,651          1,575
+placed drop VDD / VSS                      2.67% / 2.51%  2.74% / 2.56%  3.69% / 2.93%  2.70% / 2.61%
+final setup SS / hold FF (ps)              +64.4 / +9.6   +50.5 / +1.3   +52.8 / +9.2   +54.6 / +8.1
+=========================================  =============  =============  =============  =============
+
+The trial route of ``make report-place-4lane`` runs on the placed database at half the layers' capacity, so its
+overflow only ranks layouts. Q5's placed WNS is 19 ps below Q1's, on the same lane-3 endpoint, and stays within
+the 55 ps (5% of the period) that the plan allows at placement. The drop is the flow's vectorless estimate
+(``make ir-drop-4lane``).
+
+The margin is thin. The guides crossing x = 265.9 um between y = 35 and 40 um still number 108 in Q5, as in Q1,
+and the cells of the prefix networks still lie in bit order along x. The swelling removed the last edges over
+capacity, but the crowding that the networks cause is still there, and another netlist or placement can bring
+it back.
+
+Clock crossing
+--------------
+
+``axi_clk`` is balanced to the mean ``clk`` arrival at the crossing registers by delay buffers at its root, on
+the placed wire estimate. After routing, ``make report-clocks-4lane`` read (axi_clk minus clk at the crossing
+registers)::
+
+    Q1  CLOCK crossing slow axi_clk minus clk at the crossing registers   36.6 ps
+    Q5  CLOCK crossing slow axi_clk minus clk at the crossing registers   20.7 ps
+
+In Q5 the tree step estimated ``clk`` at 394.6 ps at the crossing, and routing brought it to 372.8 ps, while
+``axi_clk`` stayed at 392 to 393 ps. Its trunks are routed 85% on M6 and M7, whose resistance is about 0.6 of M4's
+and M5's. The router's estimate prices clock trunks by the clock layers of its routing settings, which the
+floorplan set to M4 to M7, and not by ``set_wire_rc -clock``. So Q6, which gave ``set_wire_rc -clock`` the M6 and
+M7 values in the tree step, built the same tree, with every figure of the clock report unchanged. On Q5's tree the
+estimate at the crossing was 394.5 ps with the floorplan's layers, 387.0 ps with ``set_routing_layers -clock
+M5-M7`` and 385.1 ps with M6-M7.
+
+Q7 names the trunk layers in the derivative's settings (``CLOCK_TRUNK_LAYERS = M6-M7``), and the tree step gives
+them to ``set_routing_layers -clock`` before the tree is built. The frozen block sets no such layers and keeps
+its commands. The tree builder then built a shallower tree, estimated ``clk`` at 372.9 ps at the crossing and
+stopped the ``axi_clk`` chain at 10 buffers. Routed (``make report-clocks-4lane``, extraction with the raised
+rules):
+
+====================================  ============  ============  ============
+axi_clk minus clk at the crossing     Q1            Q5            Q7
+====================================  ============  ============  ============
+SS                                    +36.6 ps      +20.7 ps      +7.6 ps
+TT                                    +24.2 ps      +15.4 ps      +1.9 ps
+FF                                    +15.6 ps      +10.6 ps      -3.4 ps
+====================================  ============  ============  ============
+
+Cost, Q5 against Q7 on the same placement:
+
+================================================  ==================  ==================
+figure                                            Q5                  Q7
+================================================  ==================  ==================
+clock buffers BUFx12 / BUFx8 / BUFx4              578 / 235 / 144     188 / 565 / 45
+axi_clk delay buffers                             11                  10
+clk mean latency at SS, all registers             376.0 ps            365.2 ps
+clk spread at SS, all registers / crossing        30.4 / 12.7 ps      20.3 / 10.9 ps
+hold buffers (tree step and global route)         5,380               4,305
+crossing hold, clk to axi_clk at FF               +11.1 ps            +12.2 ps
+final setup SS / hold FF                          +54.6 / +8.1 ps     +112.8 / +8.2 ps
+global route, edges over capacity                 0                   0
+================================================  ==================  ==================
+
+Routed ``clk`` still arrives 10.8 ps before the estimate at SS in Q7, so the layer explains about half of the
+error. The rest was not traced. The chain's step of 24 ps and its stop at a gap under 12 ps leave up to 12 ps
+either way in any case.
+
+Final figures (Q7)
+------------------
+
+``make report-final-4lane``::
+
+    SLACK leg_matcher_func slow setup 112.8 ps, hold 20.8 ps
+    SLACK leg_matcher_func fast setup 287.5 ps, hold 8.2 ps
+    SLACK leg_matcher_shift slow setup 675.4 ps, hold 20.8 ps
+    SLACK leg_matcher_shift fast setup 854.2 ps, hold 8.2 ps
+
+``signoff run signoff/leg_matcher_4lane.toml --only slack,electrical`` on Q7's final DEF passed both groups
+(36 slack and 13 electrical items), with setup +116.4 ps and hold +7.7 ps. Against the flow's own figures on the
+same database this is the gap that D1 asked the derivative's runs to measure:
+
+======  ==================  ==================  ==================
+run     flow, setup / hold  sign-off            sign-off less flow
+======  ==================  ==================  ==================
+Q1      +64.4 / +9.6 ps     +70.6 / +9.6 ps     +6.2 / 0.0 ps
+Q7      +112.8 / +8.2 ps    +116.4 / +7.7 ps    +3.6 / -0.5 ps
+======  ==================  ==================  ==================
+
+The flow's setup estimate on the raised layer RC errs on the safe side by 4 to 6 ps, so the 10 ps setup margin
+of repair is not spent. Hold agrees within 0.5 ps. Q7 has 85,461 instances without fill and taps (Q1 86,501), no
+detailed-routing violation and no antenna fault.
+
+==================================  ===============================================================
+check (make target)                 Q7
+==================================  ===============================================================
+``ci-flow-4lane``                   CI checks pass in all three modes; floorplan check passes
+``check-slvt-4lane``                5.33% SLVT of 85,461 instances
+``check-banned-4lane``              0 banned in DEF and netlist
+``check-scan-4lane``                16 chains, 15,644 of 15,644 scan flops shifted
+``equiv-4lane``                     placed netlist equivalent to the RTL
+``ir-drop-4lane``                   VDD 2.70%, VSS 2.61% (placed, vectorless)
+``handoff-4lane``                   GDS, netlist, SPEF, Liberty at three corners, LEF, SDC per mode
+``check-reset-4lane``               RTL passes; final netlist fails (below)
+==================================  ===============================================================
+
+The self-tests of the new and changed checks fail as they must: ``check-floorplan-4lane-selftest`` on a core one
+row short of the plan's, ``check-scan-4lane-selftest`` on one broken chain, and ``check-reset-4lane-selftest`` on
+the four-lane RTL with the series-map sweep counter's reset taken out.
+
+.. image:: leg_matcher_4lane_placed.png
+
+.. image:: leg_matcher_4lane_routed.png
+
+Still open
+----------
+
+* ``check-reset-4lane`` fails on the final netlist: ``scan_out[0]``, ``[1]`` and ``[14]`` are unknown from the
+  seventh cycle of reset on. Those chains end on flops that no reset clears (the walker queue's data and lane 0's
+  bid write queue), whose inverted output drives ``scan_out`` outside scan. Q1's netlist fails the same way. The
+  stitch order must end each chain on a flop that is reset, which changes scan scripts that release 1.0 also
+  runs.
+* The drop is the flow's vectorless estimate. Sign-off's power and ir checks, and the whole sign-off, were not
+  run on these databases.
+* Half of the routed clock error at the crossing is untraced.
