@@ -74,6 +74,95 @@ proc synchronizer_group {name} {
     }
     return ""
 }
+
+# RESET-CLEARED FLOPS
+# A flop counts as cleared when its D input settles to a constant while the reset ports are held low and every
+# other port and flop is unknown, each cell taken by its Liberty function. Each chain must end on such a flop,
+# or scan_out stays unknown through reset. The reset ports are found as the ports that reach a synchronizer's D
+# through buffers, and the stages of those synchronizers pass on their settled value.
+proc cell_outputs {master} {
+    if {![info exists ::cell_outputs($master)]} {
+        set outputs {}
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        if {$cell ne ""} {
+            foreach pin [get_lib_pins -of_objects $cell] {
+                set function [$pin function]
+                if {[get_property $pin direction] ne "output" || $function eq ""} continue
+                set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+                set form [string map {* & + |} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)}]]
+                dict set outputs [get_name $pin] [list $inputs $form]
+            }
+        }
+        set ::cell_outputs($master) $outputs
+    }
+    return $::cell_outputs($master)
+}
+proc settled_value {net depth} {
+    if {$net eq "NULL"} { return x }
+    set name [$net getName]
+    if {[info exists ::settled($name)]} { return $::settled($name) }
+    set ::settled($name) x
+    if {$depth > 24} { return x }
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} { return [set ::settled($name) [expr {$name in $::reset_nets ? 0 : "x"}]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return x }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        if {[synchronizer_group [$inst getName]] ni $::reset_groups} { return x }
+        set value [settled_value [[$inst findITerm D] getNet] [expr {$depth + 1}]]
+        if {$value ne "x" && [[$driver getMTerm] getName] eq "QN"} { set value [expr {!$value}] }
+        return [set ::settled($name) $value]
+    }
+    set outputs [cell_outputs $master]
+    set pin [[$driver getMTerm] getName]
+    if {![dict exists $outputs $pin]} { return x }
+    lassign [dict get $outputs $pin] inputs form
+    set unknown {}
+    foreach input $inputs {
+        set v($input) [settled_value [[$inst findITerm $input] getNet] [expr {$depth + 1}]]
+        if {$v($input) eq "x"} { lappend unknown $input }
+    }
+    if {[llength $unknown] > 8} { return x }
+    set values {}
+    for {set code 0} {$code < (1 << [llength $unknown])} {incr code} {
+        set bit 0
+        foreach input $unknown { set v($input) [expr {($code >> $bit) & 1}]; incr bit }
+        lappend values [expr $form]
+        if {[llength [lsort -unique $values]] > 1} { return x }
+    }
+    return [set ::settled($name) [lindex $values 0]]
+}
+proc reset_cleared {flop} {
+    return [expr {[settled_value [[$flop findITerm D] getNet] 0] ne "x"}]
+}
+
+set ::reset_groups {}
+set ::reset_nets {}
+foreach inst [$block getInsts] {
+    set group [synchronizer_group [$inst getName]]
+    if {$group eq "" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            lappend ::reset_groups $group
+            lappend ::reset_nets [$net getName]
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || [[$driver getMaster] getName] ni [clock_buffer_masters]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set ::reset_groups [lsort -unique $::reset_groups]
+set ::reset_nets [lsort -unique $::reset_nets]
+if {![llength $::reset_nets]} { utl::error FLW 7044 "no port reaches a synchronizer" }
+utl::info FLW 7045 "reset ports [join $::reset_nets {, }] into [join $::reset_groups {, }]"
+
 for {set chain 0} {$chain < 16} {incr chain} {
     set head [[$block findInst "scan_in_${chain}_buffer"] findITerm Y]
     # the pin behind the last flop, through any buffers that repair put before the scan_out buffer
@@ -123,12 +212,35 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set order {}
     foreach entry [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]] { lappend order [list [lindex $entry 0] increasing] }
     foreach entry [lsort -real -decreasing -index 1 [lrange $by_y $half end]] { lappend order [list [lindex $entry 0] decreasing] }
-    set ordered {}
+    set sequence {}
     foreach entry $order {
         lassign $entry members direction
         set keyed [lmap unit $members { list $unit [lindex [[lindex $unit 0] getLocation] 0] }]
-        foreach item [lsort -real -$direction -index 1 $keyed] { lappend ordered {*}[lindex $item 0] }
+        foreach item [lsort -real -$direction -index 1 $keyed] { lappend sequence [lindex $item 0] }
     }
+
+    # chain end: the nearest cleared unit moves to the end, from the last leaf where it has one
+    set end [lindex $sequence end end]
+    if {![reset_cleared $end]} {
+        lassign [$end getLocation] x y
+        set leaf_start [expr {[llength $sequence] - [llength [lindex $order end 0]]}]
+        set best ""
+        foreach start [list $leaf_start 0] {
+            for {set i $start} {$i < [llength $sequence]} {incr i} {
+                set candidate [lindex $sequence $i end]
+                if {![reset_cleared $candidate]} continue
+                lassign [$candidate getLocation] cx cy
+                set d [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $d < $distance} { set best $i; set distance $d }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} { utl::error FLW 7046 "scan chain $chain has no flop that reset clears" }
+        set unit [lindex $sequence $best]
+        set sequence [linsert [lreplace $sequence $best $best] end $unit]
+        utl::info FLW 7047 "scan chain $chain ends on [[lindex $unit end] getName] in place of [$end getName]"
+    }
+    set ordered [concat {*}$sequence]
     if {[llength $ordered] != [llength $flops]} { utl::error FLW 7041 "scan chain $chain lost flops in reordering" }
 
     # rewire SI from the scan_in buffer through QN to the scan_out buffer

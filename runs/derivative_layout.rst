@@ -1,4 +1,4 @@
-Layout of the four-lane derivative (Q1 to Q7)
+Layout of the four-lane derivative (Q1 to Q8)
 =============================================
 
 ``leg_matcher_4lane`` is the frozen RTL at ``LANES = 4`` on the updated kit, built with ``make final-4lane`` from
@@ -178,11 +178,76 @@ the four-lane RTL with the series-map sweep counter's reset taken out.
 Still open
 ----------
 
-* ``check-reset-4lane`` fails on the final netlist: ``scan_out[0]``, ``[1]`` and ``[14]`` are unknown from the
-  seventh cycle of reset on. Those chains end on flops that no reset clears (the walker queue's data and lane 0's
-  bid write queue), whose inverted output drives ``scan_out`` outside scan. Q1's netlist fails the same way. The
-  stitch order must end each chain on a flop that is reset, which changes scan scripts that release 1.0 also
-  runs.
 * The drop is the flow's vectorless estimate. Sign-off's power and ir checks, and the whole sign-off, were not
   run on these databases.
 * Half of the routed clock error at the crossing is untraced.
+
+Chain ends after reset (Q8)
+---------------------------
+
+``make check-reset-4lane`` failed on Q7's final netlist. The simulator held both resets for 20 cycles and read
+``scan_out`` as ``1x111111111111xx`` (bit 15 first) from the seventh cycle on::
+
+    cycle 7: unknown control output: leg_ready 0 strat_ready 0 fill_valid 0 awready 0 wready 0 bvalid 0 arready 0 rvalid 0 scan_out 1x111111111111xx
+    XCHECK FAIL: 312 cycles with an unknown control output
+
+The restitch after the clock tree runs each chain leaf by leaf and leaves on the end whichever flop of the last
+leaf lies furthest west. Outside scan, ``scan_out`` is that flop's inverted output through the port buffer. In
+Q7, chains 0, 1 and 14 ended on data flops that no reset clears (``u_depth_walker.queue[0][2]``,
+``queue[1][15]`` and lane 0's ``u_bid_queue.entry_data[2][59]``). Release 1.0 passed only because its chains
+happened to end on cleared flops.
+
+The restitch now checks the last flop of each chain. A flop counts as cleared when its D input settles to a constant
+while the reset ports are held low and every other port and flop is unknown. The cone is evaluated through the
+cells' Liberty functions, and the reset synchronizers pass their settled value on. The reset ports are the ports
+that reach a synchronizer's D through buffers. When the last flop is not cleared, the nearest cleared unit of the
+last leaf moves to the end, or the nearest of the whole chain where that leaf has none. A synchronizer still moves
+as one unit, so no chain ends on a first stage. The first stitch is unchanged, because the restitch sets the final
+order. Of the final netlist's 15,644 flops, 5,161 count as cleared. All 16 of release 1.0's chain ends already pass
+this test, so its build is unchanged. Its final DEF, netlist, SPEF and ECO DEF are byte-identical.
+
+Chain 15 ended on ``u_axi_regs.w_data[0]``, which loads ``s_axi_wdata`` on every cycle. The check read it as known
+only because its bench holds that bus at zero. It moves as well. Its new end lies 1.4 um away, chain 0's 5 um away
+in the same leaf, and chain 1's 5.8 um away. Chain 14's last leaf had no cleared flop, so its new end is a CSR
+counter bit 42 um away.
+
+=====  ==================================================  ===============================
+chain  end in Q7                                           end in Q8
+=====  ==================================================  ===============================
+0      ``u_depth_walker.queue[0][2]``                      ``u_leg_book.gap[53][1]``
+1      ``u_depth_walker.queue[1][15]``                     ``u_leg_book.gap[68][0]``
+14     ``g_lane[0].u_lane.u_bid_queue.entry_data[2][59]``  ``u_csr.g_counter[5].count[9]``
+15     ``u_axi_regs.w_data[0]``                            ``u_axi_regs.s_axi_awready``
+=====  ==================================================  ===============================
+
+The layout was rebuilt from the clock tree on (``make final-4lane``). The tree builder ran before the restitch
+and built the same tree, with the same 10 ``axi_clk`` delay buffers:
+
+=========================================  ==================================  ==================================
+figure                                     Q7                                  Q8
+=========================================  ==================================  ==================================
+``check-reset-4lane``, final netlist       ``XCHECK FAIL: 312 cycles ...``     ``XCHECK PASS``
+``check-scan-4lane``                       15,644 of 15,644 flops shifted      15,644 of 15,644 flops shifted
+hold buffers (tree step and global route)  4,305                               4,376
+global route, edges over capacity          0                                   0
+tightest area, share of what fits          94%                                 95%
+final setup SS / hold FF                   +112.8 / +8.2 ps                    +34.2 / +6.9 ps
+=========================================  ==================================  ==================================
+
+The setup figure fell because the repair at global route ran differently, not because of the chain links. After the
+tree step, repair left a worst setup slack of 41.4 ps in Q7 and 35.3 ps in Q8. At global route, Q7's sizing pass
+over all cells resized 2,941 instances and raised the slack to 92.9 ps. Q8's pass brought no gain and was taken
+back, so the slack stayed at 28.3 ps. The worst path in Q8 is the 32-bit increment of ``u_csr.g_counter[11]``, which
+is 30 cells deep. None of the four moved flops lies on it. Setup still keeps the 10 ps margin of repair.
+``make report-final-4lane``::
+
+    SLACK leg_matcher_func slow setup 34.2 ps, hold 18.4 ps
+    SLACK leg_matcher_func fast setup 275.0 ps, hold 6.9 ps
+    SLACK leg_matcher_shift slow setup 674.9 ps, hold 18.4 ps
+    SLACK leg_matcher_shift fast setup 854.2 ps, hold 6.9 ps
+
+``signoff run signoff/leg_matcher_4lane.toml --only slack,electrical`` on Q8's final DEF passed both groups (36
+slack and 13 electrical items), with setup +38.8 ps and hold +6.7 ps, so the flow's figures are again 4.6 ps below
+sign-off's at setup and 0.2 ps above it at hold. ``ci-flow-4lane`` and both self-tests pass as before. The
+structural test does not follow the state after release, so the simulation is still what shows that ``scan_out``
+stays known for the 300 cycles after it.
