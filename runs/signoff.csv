@@ -18,7 +18,7 @@ leg_matcher,wire_length_um,566949
 leg_matcher_eco,bench_cycles,12788
 leg_matcher_eco,bench_evals_per_kcycle,970
 leg_matcher_eco,bench_grant_latency_cycles,14
-leg_matcher_eco,cell_area_um2,11329.5
+leg_matcher_eco,cell_area_um2,11330.2
 leg_matcher_eco,core_area_um2,29627
 leg_matcher_eco,die_area_um2,30560.7
 leg_matcher_eco,excepted_endpoints,8
@@ -27,7 +27,7 @@ leg_matcher_eco,hold_slack_ns,0.013585
 leg_matcher_eco,max_delays_ns,1.111
 leg_matcher_eco,period_ns,1.111
 leg_matcher_eco,power_mw,43.7966
-leg_matcher_eco,setup_slack_ns,0.059397
+leg_matcher_eco,setup_slack_ns,0.059288
 leg_matcher_eco,synth_cells,68132
 leg_matcher_eco,timed_endpoints,57956
-leg_matcher_eco,wire_length_um,566978
+leg_matcher_eco,wire_length_um,566992
