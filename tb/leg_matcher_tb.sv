@@ -43,7 +43,11 @@ module leg_matcher_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+`ifdef LEG_MATCHER_4LANE
+  leg_matcher_4lane dut (
+`else
   leg_matcher dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .axi_clk(axi_clk),
@@ -131,9 +135,11 @@ module leg_matcher_tb;
   localparam int REST_BOUND = 4000;
 
   // A commit write is decoded before its report is queued, and the report leaves two edges later at the
-  // earliest. Alone in its queue it is forced after 8 cycles of waiting, the walk releases in the next cycle,
-  // and a refused two-pass strategy reaches the grant stage within two more.
-  localparam int LONE_WRITE_BOUND = 11;
+  // earliest. Alone in its queue it is forced after 8 cycles of waiting, and the walk releases in the next
+  // cycle. Refused two-pass strategies then reach the grant stage within two more cycles. Refused one-pass
+  // strategies that fill every issue cycle stand in the grant stage in every cycle, so one more is enough.
+  localparam int LONE_WRITE_BOUND_TWO_PASS = 11;
+  localparam int LONE_WRITE_BOUND_ONE_PASS = 10;
 
   // Held counts the cycles from the first one in which the head word waits for a grant-stage candidate on its
   // pair to the cycle before its decision. The wait is registered, so issue stops one cycle late and a candidate
@@ -148,11 +154,17 @@ module leg_matcher_tb;
   longint axi_rise;
 
   // DUT build
-  int lanes;                       // LANES, read from IDENT
+`ifdef LEG_MATCHER_4LANE
+  localparam int BUILD_LANES = 4;  // leg_matcher_4lane
+`else
+  localparam int BUILD_LANES = 2;  // default LANES of leg_matcher
+`endif
+  int lanes;
 
   // AXI timing
   int read_sample_delay;           // clk cycles from the AR handshake to the cycle a read samples
   longint last_read_accept;
+  longint last_write_accept;       // the later of the AW and W handshakes
 
   // ERRORS
   function automatic void fail(string message);
@@ -514,6 +526,7 @@ module leg_matcher_tb;
         return;
       end
     end
+    last_write_accept = cycle - 1;
     s_axi_bready = (hold_slots == 0);
     held = 0;
     waited = 0;
@@ -1000,14 +1013,14 @@ module leg_matcher_tb;
     end
   endtask
 
-  // The bench builds the top at its default LANES and learns the value from IDENT
+  // The lane count is that of the top cell built, and IDENT must report it
   task automatic read_identity();
     logic [31:0] ident;
     read_register(ADDRESS_IDENT, ident);
-    lanes = int'(ident[7:0]);
-    if (ident[31:8] != IDENT_VALUE[31:8] || lanes < 2 || lanes > 4) begin
-      fail($sformatf("IDENT reads 0x%08h", ident));
-      lanes = 4;
+    lanes = BUILD_LANES;
+    if (ident != (IDENT_VALUE | 32'(BUILD_LANES))) begin
+      fail($sformatf("IDENT reads 0x%08h, the %0d-lane top gives 0x%08h", ident, BUILD_LANES,
+                     IDENT_VALUE | 32'(BUILD_LANES)));
     end
     $display("cycle %0d: IDENT 0x%08h, %0d lanes", cycle, ident, lanes);
   endtask

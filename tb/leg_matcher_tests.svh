@@ -130,6 +130,17 @@
     end
   endfunction
 
+  function automatic int legs_of(strategy_word_t word);
+    int count;
+    count = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (word.legs[k][4:0] != 5'd0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic longint taken_at(leg_word_t word);
     for (int i = leg_log.size() - 1; i >= 0; i--) begin
       if (leg_log[i].word == word) begin
@@ -223,8 +234,10 @@
     longint evaluation_cycles;
     longint rate;
     int latency_max;
+    int shapes [5];
     bit phase_done;
     watchdog_cycles = 60000;
+    shapes = '{default: 0};
     leg_log_on = 1;
     north.delay = 12;
     for (int series = 0; series < 64; series++) begin
@@ -235,9 +248,19 @@
 
     // resting strategies that fit the lanes and do not fill, on series 0 to 55
     for (int i = 0; i < 224; i++) begin
-      send_strategy(random_entry(0, 55, 1, lanes, -6000, -4000, 50));
+      strategy_word_t word;
+      word = random_entry(0, 55, 1, lanes, -6000, -4000, 50);
+      shapes[legs_of(word)]++;
+      send_strategy(word);
     end
     wait_idle();
+    $display("cycle %0d: workload strategies of 1, 2, 3 and 4 legs: %0d %0d %0d %0d", cycle, shapes[1], shapes[2],
+             shapes[3], shapes[4]);
+    for (int legs = 1; legs <= 4; legs++) begin
+      if ((legs <= lanes) != (shapes[legs] > 0)) begin
+        fail($sformatf("the workload has %0d strategies of %0d legs with %0d lanes", shapes[legs], legs, lanes));
+      end
+    end
 
     // sustained updates
     read_counter(EVALUATIONS, baseline);
@@ -416,14 +439,19 @@
 
   // M2 AND THE REMAINING-QUANTITY BUFFER
   // A two-leg walk on series 0 ask and series 3 bid leaves one commit write alone in each lane's ask queue,
-  // while ten four-leg strategies, all on asks, are refused on the locked series 0 ask and keep both lanes
-  // reading asks in every issue cycle. Each of them then fills one lot and stops on its own one-lot leg, so its
-  // remaining quantity waits in the buffer while the others spin, and the next walk's write meets it there. Their
-  // quantities differ, so a waiting write that took the next walk's quantity shows in the cancel answers.
-  task automatic age_forced_write();
+  // while four-leg strategies, all on asks, are refused on the locked series 0 ask and keep every lane reading
+  // asks in every issue cycle. Below four lanes each takes two passes and ten fill the issue cycles. At four
+  // lanes each takes one pass and is picked again 11 cycles after its pick, so eleven are needed. Each of them
+  // then fills one lot and stops on its own one-lot leg, so its remaining quantity waits in the buffer while the
+  // others spin, and the next walk's write meets it there. Their quantities differ, so a waiting write that took
+  // the next walk's quantity shows in the cancel answers. The case runs on the asks and, mirrored, on the bids,
+  // so that both queues of every lane meet it.
+  task automatic age_forced_write(int side = 1);
     int unsigned prices [4];
     int unsigned quantities [4];
-    int unsigned spinners [10];
+    int unsigned spinners [$];
+    int spinner_count;
+    int lone_write_bound;
     strategy_word_t word;
     strategy_word_t walker;
     int first_slot;
@@ -434,42 +462,55 @@
     longint next_grant;
     int landing;
     bit ready;
+    int sign;
+    int base [4];
+    string label;
+    spinner_count = (lanes < 4) ? 10 : 11;
+    lone_write_bound = (lanes < 4) ? LONE_WRITE_BOUND_TWO_PASS : LONE_WRITE_BOUND_ONE_PASS;
+    // the bid case mirrors the ask case: sells at 1000, 900, 800 and 700 against buys at 100 to 400
+    sign = (side == 1) ? 1 : -1;
+    base = (side == 1) ? '{100, 200, 300, 400} : '{1000, 900, 800, 700};
+    label = (side == 1) ? "M2" : "M2 on the bids";
     cancel_everything();
     wait_cycles(300);
-    prices = '{100, 101, 102, 103};
-    quantities = '{5, 20, 20, 20};
-    north.set_pair(0, 1, prices, quantities);
-    prices = '{200, 201, 202, 203};
-    quantities = '{20, 20, 20, 20};
-    north.set_pair(1, 1, prices, quantities);
-    prices = '{300, 301, 302, 303};
-    north.set_pair(2, 1, prices, quantities);
-    prices = '{50, 49, 48, 47};
-    quantities = '{100, 100, 100, 100};
-    north.set_pair(3, 0, prices, quantities);
-    for (int i = 0; i < 10; i++) begin
-      prices = '{400, 401, 402, 403};
-      quantities = '{1, 0, 0, 0};
-      north.set_pair(4 + i, 1, prices, quantities);
+    for (int k = 0; k < 3; k++) begin
+      for (int level = 0; level < 4; level++) begin
+        prices[level] = base[k] + sign * level;
+        quantities[level] = (k == 0 && level == 0) ? 5 : 20;
+      end
+      north.set_pair(k, side, prices, quantities);
+    end
+    for (int level = 0; level < 4; level++) begin
+      prices[level] = 50 - sign * level;
+      quantities[level] = 100;
+    end
+    north.set_pair(3, 1 - side, prices, quantities);
+    for (int i = 0; i < spinner_count; i++) begin
+      for (int level = 0; level < 4; level++) begin
+        prices[level] = base[3] + sign * level;
+        quantities[level] = (level == 0) ? 1 : 0;
+      end
+      north.set_pair(4 + i, side, prices, quantities);
     end
     wait_idle();
     north.hold = 1;
 
     // The rotating pick starts above the last slot picked, so the walker takes the slot just above a strategy
-    // evaluated last, and is picked ahead of the ten.
+    // evaluated last, and is picked ahead of the others.
     word = with_leg(entry_word(0, 1, 1), 0, 1, 15);
     enter_and_wait(word, first_slot);
     wait_cycles(40);
     set_control(32'd1);
-    walker = with_leg(with_leg(entry_word(0, 5, 50), 0, 1, 0), 1, -1, 3);
+    walker = with_leg(with_leg(entry_word(0, 5, sign * base[0] - sign * 50), 0, sign, 0), 1, -sign, 3);
     send_strategy(walker);
-    for (int i = 0; i < 10; i++) begin
-      word = entry_word(0, 3 + i, 1001);
-      word = with_leg(word, 0, 1, 0);
-      word = with_leg(word, 1, 1, 1);
-      word = with_leg(word, 2, 1, 2);
-      word = with_leg(word, 3, 1, 4 + i);
-      spinners[i] = word.order_id;
+    for (int i = 0; i < spinner_count; i++) begin
+      // passes at the best levels and still after the walk has taken the first level of series 0
+      word = entry_word(0, 3 + i, sign * (base[0] + base[1] + base[2] + base[3]) + 1);
+      word = with_leg(word, 0, sign, 0);
+      word = with_leg(word, 1, sign, 1);
+      word = with_leg(word, 2, sign, 2);
+      word = with_leg(word, 3, sign, 4 + i);
+      spinners.push_back(word.order_id);
       send_strategy(word);
     end
     wait_idle();
@@ -478,7 +519,8 @@
       ready &= answer_slot[spinners[i]] == first_slot + 2 + i;
     end
     if (!ready) begin
-      fail("M2: the walker and the ten strategies did not take the slots above the last pick");
+      fail($sformatf("%s: the walker and the %0d strategies did not take the slots above the last pick", label,
+                     spinner_count));
     end
     counter_delta_start(baseline);
     set_control(32'd0);
@@ -487,7 +529,7 @@
 
     if (!filled_total.exists(walker.order_id) || filled_total[walker.order_id] != 5
         || fill_reports_of[walker.order_id] != 1) begin
-      fail("M2: the walker did not fill 5 in one step");
+      fail($sformatf("%s: the walker did not fill 5 in one step", label));
       return;
     end
     report_cycle = last_fill_cycle[walker.order_id];
@@ -496,26 +538,26 @@
     foreach (spinners[i]) begin
       if (!filled_total.exists(spinners[i]) || filled_total[spinners[i]] != 1
           || fill_reports_of[spinners[i]] != 1) begin
-        fail($sformatf("M2: strategy %0d did not fill exactly one lot after the walk released", i));
+        fail($sformatf("%s: strategy %0d did not fill exactly one lot after the walk released", label, i));
       end else if (next_grant < 0 || first_grant(spinners[i]) < next_grant) begin
         next_grant = first_grant(spinners[i]);
       end
     end
     if (next_grant < 0) begin
-      fail("M2: the walk never released its lock");
+      fail($sformatf("%s: the walk never released its lock", label));
       return;
     end
 
     // release measured by the first grant on the pair after the walk's report
     landing = int'(next_grant - report_cycle);
-    $display("cycle %0d: M2 walker granted at %0d, report taken at %0d, next grant on the pair at %0d (%0d after)",
-             cycle, walker_grant, report_cycle, next_grant, landing);
-    assert (next_grant > walker_grant && landing <= LONE_WRITE_BOUND)
-    else fail($sformatf("M2: next grant %0d cycles after the walk's report, the bound is %0d", landing,
-                        LONE_WRITE_BOUND));
-    if (after[REFUSED_LOCKED] - baseline[REFUSED_LOCKED] < 10
+    $display("cycle %0d: %s walker granted at %0d, report taken at %0d, next grant on the pair at %0d (%0d after)",
+             cycle, label, walker_grant, report_cycle, next_grant, landing);
+    assert (next_grant > walker_grant && landing <= lone_write_bound)
+    else fail($sformatf("%s: next grant %0d cycles after the walk's report, the bound is %0d", label, landing,
+                        lone_write_bound));
+    if (after[REFUSED_LOCKED] - baseline[REFUSED_LOCKED] < spinner_count
         || after[REFUSED_DISPLACED] == baseline[REFUSED_DISPLACED]) begin
-      fail($sformatf("M2: REFUSED_LOCKED rose by %0d and REFUSED_DISPLACED by %0d",
+      fail($sformatf("%s: REFUSED_LOCKED rose by %0d and REFUSED_DISPLACED by %0d", label,
                      after[REFUSED_LOCKED] - baseline[REFUSED_LOCKED],
                      after[REFUSED_DISPLACED] - baseline[REFUSED_DISPLACED]));
     end
@@ -527,14 +569,96 @@
     wait_idle();
     foreach (spinners[i]) begin
       if (answer_kind[spinners[i]] != REPORT_CANCEL_ACK || answer_quantity[spinners[i]] != 2 + i) begin
-        fail($sformatf("M2: strategy %0d canceled with answer %0d quantity %0d, expected CANCEL_ACK of %0d", i,
+        fail($sformatf("%s: strategy %0d canceled with answer %0d quantity %0d, expected CANCEL_ACK of %0d", label, i,
                        answer_kind[spinners[i]], answer_quantity[spinners[i]], 2 + i));
       end
     end
     north.hold = 0;
     wait_idle();
     cancel_everything();
-    drain_and_check("M2 buffer");
+    drain_and_check({label, " buffer"});
+  endtask
+
+  // M2 ON THE BIDS, ONE FORCED WRITE
+  // A one-leg walk sells series 16 at the bid while four-leg strategies, all selling at the bids, are refused on
+  // the locked pair and keep every lane reading bids in every issue cycle, as in the case above. The walk's
+  // single write reaches every lane in the same cycle and finds every bid queue empty, so all lanes force it in
+  // the same cycle and at most one candidate is displaced. Once the walk has taken the best bid the strategies
+  // fail, so no other write is forced.
+  task automatic age_forced_bid();
+    int unsigned prices [4];
+    int unsigned quantities [4];
+    int unsigned spinners [$];
+    int spinner_count;
+    strategy_word_t word;
+    strategy_word_t walker;
+    int first_slot;
+    longint baseline [COUNTERS];
+    longint after [COUNTERS];
+    bit ready;
+    spinner_count = (lanes < 4) ? 10 : 11;
+    cancel_everything();
+    wait_cycles(300);
+    prices = '{100, 90, 89, 88};
+    quantities = '{5, 50, 50, 50};
+    north.set_pair(16, 0, prices, quantities);
+    for (int k = 1; k < 4; k++) begin
+      prices = '{100 * (k + 1), 100 * (k + 1) - 1, 100 * (k + 1) - 2, 100 * (k + 1) - 3};
+      quantities = '{50, 50, 50, 50};
+      north.set_pair(16 + k, 0, prices, quantities);
+    end
+    wait_idle();
+    north.hold = 1;
+
+    word = with_leg(entry_word(0, 1, 1), 0, 1, 15);
+    enter_and_wait(word, first_slot);
+    wait_cycles(40);
+    set_control(32'd1);
+    walker = with_leg(entry_word(0, 5, -100), 0, -1, 16);
+    send_strategy(walker);
+    for (int i = 0; i < spinner_count; i++) begin
+      word = entry_word(0, 1, -1000);
+      for (int k = 0; k < 4; k++) begin
+        word = with_leg(word, k, -1, 16 + k);
+      end
+      spinners.push_back(word.order_id);
+      send_strategy(word);
+    end
+    wait_idle();
+    ready = first_slot >= 0 && answer_slot[walker.order_id] == first_slot + 1;
+    foreach (spinners[i]) begin
+      ready &= answer_slot[spinners[i]] == first_slot + 2 + i;
+    end
+    if (!ready) begin
+      fail("bid write: the walker and the strategies did not take the slots above the last pick");
+    end
+    counter_delta_start(baseline);
+    set_control(32'd0);
+    wait_idle(150, 20000);
+    read_counters(after);
+    $display("cycle %0d: bid write: %0d strategies, locked %0d, displaced %0d, no match %0d", cycle, spinner_count,
+             after[REFUSED_LOCKED] - baseline[REFUSED_LOCKED], after[REFUSED_DISPLACED] - baseline[REFUSED_DISPLACED],
+             after[NO_MATCH] - baseline[NO_MATCH]);
+    if (!filled_total.exists(walker.order_id) || filled_total[walker.order_id] != 5
+        || fill_reports_of[walker.order_id] != 1) begin
+      fail("bid write: the walker did not fill 5 in one step");
+    end
+    foreach (spinners[i]) begin
+      if (first_fill_stamp.exists(spinners[i])) begin
+        fail($sformatf("bid write: strategy %0d filled after the best bid was taken", i));
+      end
+    end
+    if (after[REFUSED_LOCKED] == baseline[REFUSED_LOCKED] || after[NO_MATCH] - baseline[NO_MATCH] < spinner_count) begin
+      fail("bid write: the strategies were not refused as locked and then failed");
+    end
+    if (after[REFUSED_DISPLACED] - baseline[REFUSED_DISPLACED] > 1) begin
+      fail($sformatf("bid write: one write forced in every lane displaced %0d candidates",
+                     after[REFUSED_DISPLACED] - baseline[REFUSED_DISPLACED]));
+    end
+    north.hold = 0;
+    wait_idle();
+    cancel_everything();
+    drain_and_check("bid write");
   endtask
 
   // M3
@@ -546,11 +670,12 @@
   // During the pause EVALUATIONS gives the number of candidates that reached the grant stage in a window. A
   // refused one-pass strategy is picked again 11 cycles after its pick, so eleven or more fill the grant stage
   // in every cycle and ten leave one cycle in 11 free. A two-pass candidate takes two issue cycles and reaches
-  // the grant stage once, so two-pass strategies alone fill it in every other cycle at most.
+  // the grant stage once, so two-pass strategies alone fill it in every other cycle at most. A strategy takes
+  // two passes when it has more legs than there are lanes, so the expected occupancy follows the lane count.
   //
-  // Legs beyond the first sit on bids and asks of series 56 to 58, so both lanes read both sides and no write
+  // Legs beyond the first sit on bids and asks of series 56 to 58, so every lane reads both sides and no write
   // is forced. Strategies of more than one leg have a limit that never passes and fail once the change ends.
-  task automatic held_shift_word(int count, int legs, int series, int filler, int two_pass_extra = 0);
+  task automatic held_shift_word(int count, int legs, int series, int filler, int four_leg_extra = 0);
     int unsigned prices [4];
     int unsigned quantities [4];
     int unsigned orders [$];
@@ -569,13 +694,15 @@
     longint reached;
     int held;
     int total;
+    int one_pass;
     bit fills;
     string label;
-    fills = legs == 1 && two_pass_extra == 0;
-    total = count + two_pass_extra;
+    fills = legs == 1 && four_leg_extra == 0;
+    total = count + four_leg_extra;
+    one_pass = ((legs <= lanes) ? count : 0) + ((4 <= lanes) ? four_leg_extra : 0);
     label = $sformatf("M3 with %0d strategies of %0d legs", count, legs);
-    if (two_pass_extra > 0) begin
-      label = $sformatf("%s and %0d of 4 legs", label, two_pass_extra);
+    if (four_leg_extra > 0) begin
+      label = $sformatf("%s and %0d of 4 legs", label, four_leg_extra);
     end
     prices = '{300, 301, 302, 303};
     quantities = '{5, 5, 5, 5};
@@ -631,13 +758,13 @@
     $display("cycle %0d: %s: %0d candidates reached the grant stage in %0d cycles", cycle, label, reached, window);
     if (second_sample + 2 >= due + 200) begin
       fail($sformatf("%s: the occupancy window ran into the closing word", label));
-    end else if (two_pass_extra == 0 && legs <= lanes && count >= 11 && reached != window) begin
+    end else if (one_pass == total && total >= 11 && reached != window) begin
       fail($sformatf("%s: %0d candidates reached the grant stage in %0d cycles, expected one a cycle", label,
                      reached, window));
-    end else if (two_pass_extra == 0 && legs <= lanes && count < 11 && reached >= window) begin
+    end else if (one_pass == total && total < 11 && reached >= window) begin
       fail($sformatf("%s: %0d candidates reached the grant stage in %0d cycles, expected a free cycle in 11",
                      label, reached, window));
-    end else if (two_pass_extra == 0 && legs > lanes && 2 * reached > window + 1) begin
+    end else if (one_pass == 0 && 2 * reached > window + 1) begin
       fail($sformatf("%s: %0d candidates reached the grant stage in %0d cycles, more than one in two", label,
                      reached, window));
     end
@@ -660,11 +787,11 @@
              taken_at(closing), decided, held);
     assert (held <= HELD_WORD_BOUND)
     else fail($sformatf("%s: the closing word was held %0d cycles, the bound is %0d", label, held, HELD_WORD_BOUND));
-    if (two_pass_extra == 0 && legs <= lanes && count >= 11 && held != HELD_WORD_BOUND) begin
+    if (one_pass == total && total >= 11 && held != HELD_WORD_BOUND) begin
       fail($sformatf("%s: the grant stage was full, so the closing word must be held %0d cycles, not %0d", label,
                      HELD_WORD_BOUND, held));
     end
-    if (two_pass_extra == 0 && legs > lanes && held > 1) begin
+    if (one_pass == 0 && held > 1) begin
       fail($sformatf("%s: two-pass candidates held the closing word %0d cycles, more than one", label, held));
     end
     if (after[REFUSED_SHIFTING] - baseline[REFUSED_SHIFTING] < total) begin
@@ -817,7 +944,8 @@
       drain_and_check("C3 C5");
     end
 
-    // R5: back-to-back updates on mixed-side strategies with a walk in progress
+    // R5: back-to-back updates on mixed-side strategies with a walk in progress. The strategies take 2 legs up
+    // to the lane count, so that every lane reads in most issue cycles.
     begin
       strategy_word_t walker;
       longint due;
@@ -835,7 +963,7 @@
       north.set_level(36, 1, 0, 520, 3);
       wait_idle();
       for (int i = 0; i < 40; i++) begin
-        send_strategy(random_entry(20, 35, 2, 2, -5000, -4000, 20));
+        send_strategy(random_entry(20, 35, 2, lanes, -5000, -4000, 20));
       end
       walker = entry_word(0, 1000, 5000);
       walker = with_leg(walker, 0, 1, 36);
@@ -869,11 +997,13 @@
 
     stale_stage_sweep(grant_delay);
     age_forced_write();
+    age_forced_write(0);
+    age_forced_bid();
     held_shift_word(10, 1, 62, 63);
     held_shift_word(11, 1, 62, 63);
     held_shift_word(12, 1, 62, 63);
     held_shift_word(12, 2, 62, 63);
-    held_shift_word(6, 3, 62, 63);
+    held_shift_word((lanes < 3) ? 6 : 12, 3, 62, 63);
     held_shift_word(12, 4, 62, 63);
     held_shift_word(11, 1, 62, 63, 3);
   endtask
@@ -1825,8 +1955,98 @@
     if (longint'(data) < first_cycle) begin
       fail("CLEAR cleared CYCLE");
     end
+    clear_window();
+    malformed_count_field();
     cancel_everything();
     drain_and_check("registers");
+  endtask
+
+  // A CLEAR in a stream of malformed words, one decided a cycle. It acts at the same edge after its last
+  // handshake as a read after its AR handshake, so a word decided in the sampling cycle of a read issued at the
+  // CLEAR's handshake is lost and later ones count. The count read afterwards is therefore the number of words
+  // decided after the CLEAR's sampling cycle and before the read's.
+  task automatic clear_window();
+    leg_word_t odd;
+    longint value;
+    longint clear_sample;
+    longint read_sample;
+    longint expected;
+    wait_idle();
+    leg_cycles.delete();
+    leg_record_cycles = 1;
+    odd = '0;
+    odd.opcode = 2'd2;
+    odd.last = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      odd.series = 6'(i % 64);
+      north.send_raw(odd);
+    end
+    wait_cycles(20);
+    write_register(ADDRESS_CONTROL, 32'd2);
+    clear_sample = last_write_accept + read_sample_delay;
+    read_counter(UPD_MALFORMED, value);
+    read_sample = last_read_accept + read_sample_delay;
+    wait_idle(20);
+    leg_record_cycles = 0;
+    expected = 0;
+    foreach (leg_cycles[i]) begin
+      if (leg_cycles[i] + 1 > clear_sample && leg_cycles[i] + 1 < read_sample) begin
+        expected++;
+      end
+    end
+    $display("cycle %0d: CLEAR sampled at %0d in a stream of malformed words, read at %0d: %0d counted, %0d expected",
+             cycle, clear_sample, read_sample, value, expected);
+    if (leg_cycles.size() == 0 || leg_cycles[0] + 1 >= clear_sample || leg_cycles[$] + 1 <= read_sample) begin
+      fail("CLEAR window: the stream of malformed words did not cover the CLEAR and the read");
+    end else if (value != expected) begin
+      fail($sformatf("CLEAR window: UPD_MALFORMED reads %0d, expected %0d", value, expected));
+    end
+
+    // zero the counters again at rest, so that the model's counts hold
+    reference.drain(cycle);
+    write_register(ADDRESS_CONTROL, 32'd2);
+    reference.clear_counters();
+  endtask
+
+  // A malformed word changes nothing but its counter, whatever its count field. One on a pair with C at 0 and
+  // a count 13 ahead would set the gap to 243 if it were taken as an update, and the probe would be refused.
+  // Two are sent, so that both entries of the input skid buffer hold one when the probe on the pair is
+  // evaluated. The north book holds its resends, so no update on the pair comes between.
+  task automatic malformed_count_field();
+    int bad;
+    for (int pair = 0; pair < 128; pair++) begin
+      int unsigned middle = middle_price(pair / 2);
+      north.set_level(pair / 2, pair % 2, 0, (pair % 2 == 1) ? middle + 1 : middle - 1, 10);
+    end
+    wait_idle();
+    north.hold = 1;
+    bad = 0;
+    for (int pair = 0; pair < 128; pair++) begin
+      strategy_word_t probe;
+      leg_word_t odd;
+      odd = '0;
+      odd.opcode = 2'd2;
+      odd.series = 6'(pair / 2);
+      odd.side = 1'(pair % 2);
+      odd.last = 1'b1;
+      odd.count = 8'(north.count[pair] + 13);
+      north.send_raw(odd);
+      north.send_raw(odd);
+      wait_cycles(6);
+      probe = pair_entry(pair, 1, north_best_price(pair));
+      send_strategy(probe);
+      wait_answer(probe.order_id);
+      wait_first_fill(probe.order_id, 400);
+      if (!first_fill_stamp.exists(probe.order_id)) begin
+        bad++;
+      end
+    end
+    if (bad > 0) begin
+      fail($sformatf("%0d pairs refused a marketable strategy after malformed words with a count field 13 ahead",
+                     bad));
+    end
+    north.hold = 0;
+    wait_idle();
   endtask
 
   // RANDOM MIX
@@ -2521,6 +2741,54 @@
     sweep_emptied_levels();
     pick_order();
     second_waiting_cancel();
+    self_pend_every_slot();
+  endtask
+
+  // An entry sets its own pending bit. With HALT set, 256 marketable one-lot strategies, two on each pair, take
+  // every slot while the north book holds its resends, so no update makes any of them pending. Each must fill
+  // once HALT is cleared.
+  task automatic self_pend_every_slot();
+    int unsigned orders [256];
+    int bad;
+    cancel_everything();
+    for (int pair = 0; pair < 128; pair++) begin
+      int unsigned middle = middle_price(pair / 2);
+      north.set_level(pair / 2, pair % 2, 0, (pair % 2 == 1) ? middle + 1 : middle - 1, 10);
+    end
+    wait_idle();
+    north.hold = 1;
+    set_control(32'd1);
+    for (int slot = 0; slot < 256; slot++) begin
+      strategy_word_t word;
+      word = pair_entry(slot % 128, 1, north_best_price(slot % 128));
+      orders[slot] = word.order_id;
+      send_strategy(word);
+    end
+    wait_idle(150, 40000);
+    bad = 0;
+    for (int slot = 0; slot < 256; slot++) begin
+      if (!answer_slot.exists(orders[slot]) || answer_slot[orders[slot]] != slot) begin
+        bad++;
+      end
+    end
+    if (bad > 0) begin
+      fail($sformatf("self pending: %0d entries did not take their slot in order", bad));
+    end
+    set_control(32'd0);
+    wait_idle(150, 40000);
+    bad = 0;
+    for (int slot = 0; slot < 256; slot++) begin
+      if (!filled_total.exists(orders[slot]) || filled_total[orders[slot]] != 1) begin
+        if (bad < 4) begin
+          fail($sformatf("self pending: the entry in slot %0d did not fill without an update", slot));
+        end
+        bad++;
+      end
+    end
+    $display("cycle %0d: self pending: %0d of 256 entries filled without an update", cycle, 256 - bad);
+    north.hold = 0;
+    wait_idle(150, 40000);
+    drain_and_check("self pending");
   endtask
 
   // DISPATCH
