@@ -7,6 +7,7 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/leg_matcher.toml
 ECO_CONFIG := signoff/leg_matcher_eco.toml
+DERIVATIVE_CONFIG_TOML := signoff/leg_matcher_4lane.toml
 THREADS ?= 8
 
 include flow/flow.mk
@@ -17,7 +18,7 @@ include eco/eco.mk
 include scripts/pictures.mk
 include flow/derivative.mk
 
-.PHONY: all handoff test ci ci-function ci-early signoff signoff-command signoff-eco-command bench check-reset check-reset-selftest
+.PHONY: all handoff test ci ci-function ci-function-4lane ci-early signoff signoff-command signoff-eco-command bench check-reset check-reset-selftest
 
 # FUNCTION
 bench:
@@ -25,6 +26,10 @@ bench:
 
 ci-function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+# The derivative's bench at LANES = 4; its coverage and mutants run in its whole sign-off.
+ci-function-4lane:
+	signoff run $(DERIVATIVE_CONFIG_TOML) -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/function_4lane
 
 # FOUR-STATE RESET
 # No control output may be unknown from the eighth cycle of reset on, in the RTL and in the final netlist.
@@ -45,8 +50,10 @@ ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/ci/early
 
 # CI ENTRY
+# The frozen build's function, flow through placement, equivalence and early checks, then the derivative's.
 test ci:
-	scripts/run_checks.sh ci-function ci-flow ci-equiv ci-early check-floorplan-selftest
+	scripts/run_checks.sh ci-function ci-flow ci-equiv ci-early check-floorplan-selftest \
+		ci-function-4lane ci-flow-4lane ci-early-4lane
 
 # SIGN-OFF
 # Both builds, the frozen one on the kit as installed and the ECO on the updated kit: each configuration of the

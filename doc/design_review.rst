@@ -4,7 +4,9 @@ Leg matcher design review
 The plan went through two independent reviews against the requirements, each working concrete cases through it.
 The table keeps every finding that was shown with a failing case, its severity, the fix that went into the
 specification, and the run that covers it. Findings R1 to R9 and S1 to S6 come from the first review and C1 to
-C6 from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan.
+C6 from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan. Findings D1 to D3
+come from a review of the four-lane derivative against its budgets, and the rows after them from the
+derivative's own runs.
 A model run named here is a run of ``make model`` or, with the fix turned off, of ``make model-faults``.
 
 Severity is critical for a wrong fill or a hang, serious for a lost function, a missed goal or budget, or a lost
@@ -203,3 +205,30 @@ transfer, and minor otherwise.
        change under ten, eleven and twelve refused one-pass strategies, twelve of two legs, six of three, twelve
        of four, and eleven of one with three of four, held 10 cycles whenever eleven or more one-pass
        strategies fill the grant stage)
+   * - D1
+     - Repair leaves a path at +3 ps on the installed layer RC. The ECO of release 1.0 lost 5.2 ps on its worst
+       path from the raised capacitance alone, so the path signs off at about -2 ps while the flow calls it clean.
+     - minor
+     - The derivative's placement, repair and tree estimate wires with the raised layer RC of the kit script,
+       synthesis reads the updated Liberty, and repair keeps 10 ps of setup margin at SS until the derivative's
+       runs measure the gap between the flow's estimate and sign-off.
+     - derivative run record (runs/derivative_layout.rst), which compares the flow's final slack with sign-off's
+       on the same database
+   * - D2
+     - A register added to a lane stage in a shared module rebuilds the 1.0 netlist from other RTL, so its
+       equivalence and pipeline table fail, and one stage each way brings the derivative's first grant to cycle
+       14, the limit.
+     - minor
+     - No stage was needed: the derivative closed setup without one, and the RTL is unchanged. Had one been
+       needed, it would stand behind a parameter whose default leaves the 1.0 netlist as frozen.
+     - ``make signoff`` on the 1.0 builds after the derivative's scripts landed (runs S7 and E3, SIGNOFF PASS,
+       figures within the record, the frozen DEF byte for byte that of release 1.0), and
+       ``bench_grant_latency_cycles`` of 13 at ``LANES = 4``
+   * - D3
+     - One walk's write waits alone in lane 0's ask queue while eleven strategies refused on the locked pair read
+       lane 0's ask in every cycle. The queue never fills, the write never lands, and the block livelocks.
+     - serious
+     - None in the design: a queue head that has waited 8 cycles is forced (row M2). The plan's text says so.
+     - bench run ``test=lock_races`` at ``LANES = 4`` (eleven one-pass spinners on the asks and on the bids; ten
+       leave a free issue cycle, so the case takes eleven), model runs ``pipeline_spin`` and
+       ``pipeline_spin_no_LAND``

@@ -9,6 +9,17 @@ registers. The plan gives the pipeline, the walk and the physical design.
 
 The top module is ``leg_matcher`` with one parameter, ``LANES``, from 2 to 4 and set to 2.
 
+The four-lane derivative is the top module ``leg_matcher_4lane``, which holds ``leg_matcher`` at ``LANES = 4``
+and has the same ports. Everything below holds for it with ``LANES = 4``. Seen from outside, it differs in these
+points only:
+
+- IDENT reads 0x4C4D0104.
+- Every strategy of one to four legs fits the lanes and takes one evaluation pass. No candidate is a two-pass
+  candidate, so an uncontended update reaches the grant of its first affected strategy in 13 cycles whatever its
+  leg count, and evaluations run at one a cycle for every strategy.
+- The bound of 10 cycles on a word held for the candidate in the grant stage and the forcing of a leg-book write
+  that has waited 8 cycles are the same as at ``LANES = 2``.
+
 Ports
 -----
 

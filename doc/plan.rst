@@ -329,7 +329,7 @@ Clock trees
 ~~~~~~~~~~~
 
 - The trees use LVT buffers only (BUFx4, BUFx8 and BUFx12, with BUFx12 at the root), no inverters, a skew bound of
-  25 ps, and the double-spacing rule on the root nets only. The tree builder estimates clock wires on M5.
+  25 ps, and the double-spacing rule on the root nets only. The tree script sets the clock wire value of M5.
 - The SRAM clock pins are taken off the tree before it is built. Each SRAM then gets its own BUFx4 leaf buffer,
   fed two levels above the nearest ungated register leaf of its clock. One level above, the SRAMs were clocked
   about 30 ps after the registers, which with their 50 ps hold time took about four hold buffers an input. Hung straight on a register leaf, an
@@ -337,9 +337,10 @@ Clock trees
 - The tree builder sets no bound between two clocks, and ``axi_clk``, with about 100 registers, comes out about
   200 ps earlier than ``clk`` at the crossing. A step after the tree adds buffers at the ``axi_clk`` root until
   the mean arrival of the ``axi_clk`` registers is within 12 ps of the ``clk`` registers that exchange data with
-  them. The balance holds on the tree builder's estimate only. The router lays the ``clk`` trunks on M6 and M7,
-  whose resistance is about 0.6 times the M5 value of the estimate, so routed ``clk`` arrives about 25 ps
-  earlier at SS, while the ``axi_clk`` delay cells do not move. The crossing keeps its slack with that gap
+  them. The balance holds on the tree builder's estimate only, which prices the trunks on the clock layers of
+  the floorplan, M4 to M7. The router lays the ``clk`` trunks on M6 and M7, whose resistance is about 0.6 times
+  that of M4 and M5, so routed ``clk`` arrives about 25 ps earlier at SS, while the ``axi_clk`` delay cells do
+  not move. The crossing keeps its slack with that gap
   (runs/handoff_timing.rst).
 - After the tree the constraints are read again with propagated clocks, so that the port budgets follow the
   tree, and timing is repaired with 20 ps of setup and 14 ps of hold margin. The hold margin is the ECO's 10 ps
@@ -384,6 +385,10 @@ Test
   such link needed hold buffers.
 - Synchronizer stages are stitched next to each other in stage order, so no chain ends on a synchronizer's first
   stage.
+- Each chain ends on a flop that the reset clears, so ``scan_out`` is known from the reset on. A flop counts as
+  cleared when its D input settles with the reset ports low and every other input unknown. Where the last flop is
+  not cleared, the nearest cleared flop of the last leaf, or of the chain where that leaf has none, moves to the
+  end. The chains of ``LANES = 2`` already end so.
 - The kit's scan flop has only an inverted output, so a chain inverts at every stage.
 - Clock gates sit on each lane's payload registers, the walk registers, the series-map row register, each of the
   four report queue entries, the AXI hold, request and read-data registers (five gates) and the CSR counters and
@@ -739,9 +744,11 @@ run                          covers
                              other candidates in the stages around it, a shift with a pause, ten
                              strategies spinning on a locked pair during two walks, 200 back-to-back
                              updates with mixed-side strategies and a walk, a commit write alone in its
-                             queue while ten refused strategies read its side (M2), remaining quantities
-                             of different sizes meeting a full buffer, a two-word change under ten to
-                             twelve refused one-pass strategies and under two-pass ones, with the
+                             queue while ten refused strategies read its side (M2, eleven at
+                             ``LANES = 4``), on the asks and on the bids, one bid write forced in every
+                             lane in the same cycle displacing at most one candidate, remaining
+                             quantities of different sizes meeting a full buffer, a two-word change under
+                             ten to twelve refused one-pass strategies and under two-pass ones, with the
                              candidates counted that reach the grant stage while the pair shifts (M3)
 ``test=walk_cases``          walker leftovers, zero-size steps, limit stops, duplicate legs, marketable
                              entries, old-count updates and the resend, a rewrite with a smaller word, a
@@ -753,12 +760,14 @@ run                          covers
 ``test=backpressure``        ``fill_ready`` low for 3,000 cycles, six grants while reports stall, random
                              stalls
 ``test=registers``           every register and response, strobes, AW and W orders, write before read,
-                             HALT, CLEAR, malformed leg words, the rate of CYCLE
+                             HALT, CLEAR, malformed leg words, a CLEAR in a stream of malformed words,
+                             malformed words with a count field 13 ahead on every pair, the rate of CYCLE
 ``test=random +seed=1`` and  random mixes of updates, entries and cancels, north-book delays of 2 to 80
 ``test=random +seed=2``      cycles, report stalls, HALT and counter reads, with a drain after each round
 ``test=sweeps``              on every pair a dropped word 13 counts ahead (gap 243), then on one pair alone
                              while the other 127 fill, every level emptied by commits, the rotating pick
-                             order under HALT, a second cancel that waits for a walk
+                             order under HALT, a second cancel that waits for a walk, a marketable entry
+                             in every slot entered under HALT with no update
 ===========================  =============================================================================
 
 At every drain the testbench checks that no resting strategy could fill, and reads the counters. ENTRIES,
@@ -792,9 +801,14 @@ draw                   all modules  control logic  survivors
 =====================  ===========  =============  =========================================================
 default                30 of 30     17 of 20       lane 0 gate enable, reset of C, bit 26 of CYCLE
 ``--seed 2``           29 of 30     19 of 20       commit tag of a queue entry, RRESP after a write
+derivative, default    29 of 30     18 of 20       reserve bit of slot 137 in the plain-set mask, a reserved
+                                                   pick not counted as a reserved cycle, lane 0 gate enable
 =====================  ===========  =============  =========================================================
 
-Both draws meet the bars of 26 of 30 and 14 of 20.
+All draws meet the bars of 26 of 30 and 14 of 20. The derivative's draw is that of its own configuration, on the
+same bench at ``LANES = 4``. Its first survivor needs slot 137 displaced and then displaced again. Its second
+lets two reserved cycles follow each other, which delays a forced write by one cycle that the bench does not
+measure. Its third is the lane 0 gate enable of the default draw, in another lane count.
 
 The second draw's mutant that loads the remaining-quantity buffer's quantity in every cycle (``strategy_book``) is
 caught by ``test=lock_races``. A write waiting in the buffer then takes the quantity of the next walk's write. The
