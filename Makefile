@@ -53,19 +53,22 @@ ci-early: $(PLACED_DEF)
 # The frozen build's function, flow through placement, equivalence and early checks, then the derivative's.
 test ci:
 	scripts/run_checks.sh ci-function ci-flow ci-equiv ci-early check-floorplan-selftest \
-		ci-function-4lane ci-flow-4lane ci-early-4lane
+		ci-function-4lane ci-flow-4lane equiv-4lane ci-early-4lane check-floorplan-4lane-selftest
 
 # SIGN-OFF
-# Both builds, the frozen one on the kit as installed and the ECO on the updated kit: each configuration of the
-# command first, then the project's own checks of what it does not measure, and their self-tests. The command
+# The frozen build on the kit as installed, the ECO and the four-lane derivative on the updated kit: each
+# configuration of the command, then the project's own checks of what it does not measure, and their self-tests. The command
 # records its figures in runs/signoff.csv. A release run compares them with the committed record instead, and
 # the command refuses both at once, so it is made with SIGNOFF_FLAGS=--release after a recorded run.
 SIGNOFF_FLAGS ?= --record
-signoff: final eco handoff
+signoff: final eco handoff final-4lane
 	scripts/run_checks.sh signoff-command check-slvt check-scan check-reset report-clocks \
 		signoff-eco-command check-kit-update check-frozen check-banned check-slvt-eco check-scan-eco check-reset-eco \
 		report-clocks-eco check-scan-selftest check-slvt-selftest check-reset-selftest check-kit-update-selftest \
-		check-frozen-selftest check-banned-selftest
+		check-frozen-selftest check-banned-selftest \
+		signoff-4lane-command check-floorplan-4lane check-slvt-4lane check-banned-4lane check-scan-4lane \
+		check-reset-4lane report-clocks-4lane ir-drop-4lane check-floorplan-4lane-selftest check-scan-4lane-selftest \
+		check-reset-4lane-selftest
 
 signoff-command:
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
@@ -73,7 +76,7 @@ signoff-command:
 signoff-eco-command:
 	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
-# The hand-off views are those of the ECO database.
-handoff: handoff-eco
+# The hand-off views are those of the ECO database and of the derivative.
+handoff: handoff-eco handoff-4lane
 
-all: final eco handoff
+all: final eco final-4lane handoff
