@@ -28,7 +28,7 @@ ci-function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 # The derivative's bench at LANES = 4; its coverage and mutants run in its whole sign-off.
-ci-function-4lane:
+ci-function-4lane: $(DERIVATIVE_KIT_TARGET)
 	signoff run $(DERIVATIVE_CONFIG_TOML) -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/function_4lane
 
 # FOUR-STATE RESET
