@@ -191,3 +191,65 @@ Estimates and limits of these notes
 - Hold at the inputs is met with a minimum input delay of 0 and no driver on the port, counted from the mean clock
   arrival as in the port budgets. The chip needs to guarantee no minimum arrival beyond that. The sessions that
   write the views read worst hold +14.76 ps at SS, +8.80 ps at TT and +4.62 ps at FF (runs/handoff_timing.rst).
+
+Four-lane derivative
+--------------------
+
+``leg_matcher_4lane`` is the same slice at ``LANES = 4`` with 12 macros, built on the updated kit, as its own
+hard block with its own cell name, so that both can stand in one chip library. Its ports, words, registers and
+rules are those above, with IDENT at 0x4C4D0104 (*Leg matcher interface*), and its pins keep the same edges,
+layers and order by interface. Everything in the sections above holds for it unless this section says
+otherwise. It is not signed off yet: the run records give what was run on it.
+
+Views
+~~~~~
+
+``make handoff`` also writes the derivative's views into ``build/leg_matcher_4lane/handoff/``, from its routed
+database and the updated kit, in the same way and under the same rules as the block's: ``leg_matcher_4lane.gds``,
+``.lef``, ``.v``, ``leg_matcher_4lane_slow.lib``, ``_typical.lib`` and ``_fast.lib``, the SPEF of each corner with
+the raised wire capacitance, and ``leg_matcher_4lane_func.sdc`` and ``_shift.sdc``. None of them is committed.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 385.56 x 98.01 um and the core runs from (1.08, 1.08) to (384.48, 96.93). Positions are measured from
+the die's south-west corner, and each group keeps the order given for the block.
+
+=======  =====  ===================  ================
+edge     layer  ports                span (um)
+=======  =====  ===================  ================
+north    M5     ``leg_*``            128.32 - 181.36
+south    M5     ``fill_*``           182.75 - 289.40
+south    M5     ``strat_*``          297.90 - 377.24
+west     M4     scan                 2.41 - 23.39
+west     M4     AXI read             24.06 - 56.22
+west     M4     resets and clocks    56.89 - 58.86
+west     M4     AXI write            59.48 - 95.58
+=======  =====  ===================  ================
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Insertion delay from each clock pin to its registers on the routed derivative (run Q8, mean of the active edges
+and range, extraction with the raised capacitance):
+
+===========  =======================  =======================  =======================
+clock        SS (ps)                  TT (ps)                  FF (ps)
+===========  =======================  =======================  =======================
+``clk``      365.6 (355.8 to 375.3)   272.6 (263.0 to 281.3)   219.5 (209.5 to 228.5)
+``axi_clk``  370.5 (369.5 to 371.8)   273.4 (272.5 to 274.8)   216.0 (214.5 to 217.3)
+===========  =======================  =======================  =======================
+
+At the crossing registers ``axi_clk`` arrives 8.7 ps after ``clk`` at SS, 2.6 ps at TT and 3.0 ps before it at
+FF, and every path between the clocks keeps at least 12.3 ps of hold. The 16 scan chains hold 15,644 flops, chain
+15 the 98 ``axi_clk`` flops, and each chain ends on a flop that the reset clears.
+
+Power
+~~~~~
+
+The derivative's supply pins are its M9 straps, 7 of VDD and 8 of VSS, 1.8 um wide and 50 um apart for each rail,
+at the block's x positions (VDD from 37.08 um and VSS from 12.08 um). Its drop is computed with feed points on each
+strap at y = 19 and 69 um, as for the block, and holds only for bumps at about those points. The die is 9.7 um
+taller than the block's, so the upper bump row lies 29 um below its north edge. With the workload's activity the
+derivative draws 58.8 mW, 36.7 mW of it in the 12 SRAMs, and the static drop is 1.94% (13.6 mV) on VDD and
+1.26% (8.8 mV) on VSS (run Q9, an estimate for the SRAMs' share). It too takes the whole limit of 3%.

@@ -868,3 +868,107 @@ frozen RTL and scripts stay as they are.
   budgets.
 - It keeps the outline, the pin positions, the macro placement and the power grid. Its own sign-off
   configuration has the same limits and a table of the frozen geometry.
+
+Four-lane derivative
+--------------------
+
+``leg_matcher_4lane`` is the frozen RTL at the planned ``LANES = 4``, through a top module of its own that sets
+the parameter (``rtl/leg_matcher_4lane.sv``). It has 12 macros and takes every strategy of one to four legs in
+one pass, so a first grant comes in cycle 13 and evaluations run at one a cycle whatever the leg count. No RTL
+changed and no register stage was added: the lanes' products already cross to the center in their own stage,
+and the write bus is registered at each lane.
+
+The derivative is built on the updated kit from its first synthesis. Synthesis reads the kit update's Liberty,
+so no banned cell can be mapped. Placement, repair and the clock tree estimate wires with the raised layer RC,
+the final extraction uses the raised rules, and sign-off (``signoff/leg_matcher_4lane.toml``) the updated corners.
+It takes no ECO and keeps no ECO headroom. It uses the block's scripts with its own plan file, settings and grid
+(``flow/leg_matcher_4lane/``), and the block's builds come out of those scripts byte for byte as before.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Synthesis of the derivative gave 74,645 cells, 15,644 of them registers, and 19,053.3 um2 with the macros (run Q1
+in runs/derivative_layout.rst), within 0.04% of the lane table's 19,046 um2.
+
+- At 52% the core needs 19,046 / 0.52 = 36,627 um2. A 4:1 outline of that area is 95.7 um high, rounded up to
+  355 rows (95.85 um), and 7,100 sites wide (383.40 um). The core is 36,749 um2 and starts at 51.8%.
+- With the margin of 1.08 um the die is 385.56 x 98.01 um, 37,788.7 um2. The limits hold the die area to
+  37,789 um2.
+- Placement, the tree and repair take about 86,400 instances, under the cap of 100,000.
+
+Macro row
+~~~~~~~~~
+
+The row is that of the block at four lanes. The 39.42 um that the wider core adds go to the center: 8 um to the
+channel between the series map and the descriptors, whose 651 pins made it the block's most crowded spot, and the
+rest to the gap for the ``leg_*`` pins, where ``leg_rx`` and the issue, lock and walker logic can sit next to the
+center group. The lane channels, the limit channel and the west zone keep their widths, so that no lane stands
+further from the center than it must. The macros take 208.81 um of the 383.40 um.
+
+==============================================  ===================  ===============
+piece, west to east                             width (um)           die x (um)
+==============================================  ===================  ===============
+AXI, CSR, synchronizers and clock entry         35.17                1.08 - 36.25
+lane 0 bid (MY), channel, ask (R0)              16.72 + 12 + 16.72   36.25 - 81.69
+lane 1 bid (MY), channel, ask (R0)              16.72 + 12 + 16.72   81.69 - 127.13
+gap for the ``leg_*`` pins                      55.42                127.13 - 182.55
+series map (MY), channel, descriptors (R0)      33.25 + 24 + 16.72   182.55 - 256.52
+limits (MY), channel, order IDs (R0)            16.72 + 12 + 8.36    256.52 - 293.60
+lane 2 bid (MY), channel, ask (R0)              16.72 + 12 + 16.72   293.60 - 339.04
+lane 3 bid (MY), channel, ask (R0)              16.72 + 12 + 16.72   339.04 - 384.48
+==============================================  ===================  ===============
+
+The outer lanes stand up to about 170 um from the center. A stage of 170 um of M4 adds about 55 ps, and every
+such stage is a registered crossing, so no long wire lies in the lock loop or in a macro setup path. The placed
+worst paths stay inside a unit: the carry into lane 3's triple price and the walker's 32-bit sums.
+
+Pins
+~~~~
+
+The pins keep the block's edges, layers and order by interface, and spread over the wider outline by the same
+script.
+
+=====  =====  ====================  ================
+edge   layer  ports                 span (um)
+=====  =====  ====================  ================
+north  M5     ``leg_*``, 130        128.32 - 181.36
+south  M5     ``fill_*``, 258       182.75 - 289.40
+south  M5     ``strat_*``, 130      297.90 - 377.24
+west   M4     scan, 33              2.41 - 23.39
+west   M4     AXI read, 50          24.06 - 56.22
+west   M4     clocks and resets, 4  56.89 - 58.86
+west   M4     AXI write, 56         59.48 - 95.58
+=====  =====  ====================  ================
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the block's with twice the M7 straps (0.544 um every 5.4 um, since the deck allows an M7 strap
+0.64 um at most) and M8 on a pitch of 6.4 um, the least that its straps allow. The M9 straps stand at the block's
+50 um pitch for each rail, 7 of VDD and 8 of VSS, and the feed points of the drop analysis are the bump plan of
+the block extended over the outline, at y = 19 and 69 um. The wider die leaves 48 um east of the last VDD column
+and 29 um north of the upper row, and with the block's grid the placed design's vectorless drop was 3.59% on
+VDD. With the heavier M7 and M8 it is 2.86% on VDD and 2.89% on VSS, and sign-off's static drop with the
+workload's activity 1.94% and 1.26% at 58.8 mW (run Q9). M5 keeps its straps, since the lane channels need its
+tracks. The 12 macros count 36.7 mW of the 58.8 mW, and the block draws about 1.6 W/mm2 of core.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+- The trees are built as in the block. The tree builder prices the trunks on the clock layers that the routing
+  settings name, so the derivative names M6 and M7, where the router lays them. The ``axi_clk`` balance then
+  holds after routing: ``axi_clk`` arrives 7.6 ps after ``clk`` at the crossing registers at SS, against 36.6 ps
+  when the trunks were priced on M4 to M7 (run Q7).
+- 16 chains as in the block, chain 15 with the 98 ``axi_clk`` flops, 15,644 scan flops in all, each chain ending
+  on a flop that the reset clears.
+
+Margins
+~~~~~~~
+
+- Setup: repair keeps 10 ps at SS, twice the 5.2 ps that the block's ECO lost between the installed and the raised
+  wire capacitance. The derivative's own runs measured the flow's final setup 3.6 to 6.2 ps below sign-off's on
+  the same database (runs Q1, Q7, Q8), so the margin is not spent on the estimate.
+- Hold: 8 ps at FF. No ECO follows, and routing moved hold by under 2 ps at most endpoints and by up to 5 ps at a
+  few port and SRAM endpoints of the block.
+- Placement aims its trial route at 90% of the routable capacity. At the default aim the placer left the slot
+  vectors' prefix networks under the limit macro crowded, and the flow's own route overflowed on two edges there.

@@ -1,4 +1,4 @@
-Layout of the four-lane derivative (Q1 to Q8)
+Layout of the four-lane derivative (Q1 to Q9)
 =============================================
 
 ``leg_matcher_4lane`` is the frozen RTL at ``LANES = 4`` on the updated kit, built with ``make final-4lane`` from
@@ -251,3 +251,36 @@ slack and 13 electrical items), with setup +38.8 ps and hold +6.7 ps, so the flo
 sign-off's at setup and 0.2 ps above it at hold. ``ci-flow-4lane`` and both self-tests pass as before. The
 structural test does not follow the state after release, so the simulation is still what shows that ``scan_out``
 stays known for the 300 cycles after it.
+
+M7 strap width (Q9)
+-------------------
+
+A partial sign-off of Q8's final layout (``signoff run signoff/leg_matcher_4lane.toml --only power,ir,drc,lvs,
+macros,grid,routing,...``) passed every group but the deck::
+
+    FAIL  drc          3 of 4 items passed, 1935 s
+            fail rule/M7.W.2: 65 of 'Max. horizontal width of M7 : 640nm' at (132.68, 47.49) ...
+
+The derivative's grid had doubled the M7 straps' width to 1.088 um, over the deck's limit of 0.64 um. Q9 doubles
+M7 by pitch instead, 0.544 um straps every 5.4 um. With M8 still at 7.2 um the vectorless drop of the placed
+design rose to 3.23% on VDD, so M8 went to a pitch of 6.4 um, the least that its 1.6 um straps and spacing allow.
+
+=========================================  ======================  ======================  ======================
+figure                                     Q8 (M7 1.088 / 10.8,    Q9 trial (M7 0.544 /    Q9 (M7 0.544 / 5.4,
+                                           M8 7.2)                 5.4, M8 7.2)            M8 6.4)
+=========================================  ======================  ======================  ======================
+placed drop VDD / VSS (``ir-drop-4lane``)  2.70% / 2.61%           3.23% / 2.56%           2.86% / 2.89%
+sign-off ir, workload activity, VDD / VSS  2.25% / 1.27%           not run                 1.94% / 1.26%
+placed WNS (ps)                            -38.9                   -39.7                   -36.6
+global route, edges over capacity          0                       0                       0
+final setup SS / hold FF (flow, ps)        +34.2 / +6.9            +79.8 / +7.0            +45.9 / +8.9
+SLVT share                                 2.91%                   not counted             3.27%
+=========================================  ======================  ======================  ======================
+
+The vectorless figure is the flow's own estimate at the typical corner with every cell switching at the same
+rate, so it reads well above sign-off's, which takes the workload's activity (2.25% against 2.70% on Q8).
+
+On Q9's final layout, ``signoff run signoff/leg_matcher_4lane.toml --only drc`` passed (78 of the 390 windows,
+no violation), and ``--only slack,electrical,power,ir`` passed with setup +53.1 ps at SS, hold +8.5 ps at FF,
+58.8 mW with the workload's activity, and a static drop of 13.6 mV (1.94%) on VDD and 8.8 mV (1.26%) on VSS.
+The flow's final setup is 7.2 ps below sign-off's here, and its hold 0.4 ps above it.

@@ -30,10 +30,30 @@ S5     2       whole        +63.9      0         +11.5     n/a       0         6
 E1     2       whole, ECO   +59.4      0         +13.6     n/a       0         68.1k  15,328       `eco`_
 S6     2       release      +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
 E2     2       release ECO  +59.4      0         +13.6     n/a       0         68.1k  15,328       `release`_
+V1     2       views, ECO   +52.9      0         -0.56     n/a       n/a       68.1k  15,328       `handoff_timing`_
+V2     2       views, ECO   +52.8      0         +4.62     n/a       n/a       68.1k  15,328       `handoff_timing`_
+S7     2       whole        +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+E3     2       whole, ECO   +59.3      0         +13.6     n/a       0         68.1k  15,328       `eco`_
+Q1     4       placement    -19.7      -40.3     n/a       2 (2)     n/a       74.6k  19,053       `derivative_layout`_
+Q1     4       final        +64.4      0         +9.6      2         0         74.6k  19,053       `derivative_layout`_
+Q1     4       sign-off     +70.6      0         +9.6      2         0         74.6k  19,053       `derivative_layout`_
+Q5     4       placement    -38.9      -62.9     n/a       0         n/a       74.6k  19,053       `derivative_layout`_
+Q7     4       final        +112.8     0         +8.2      0         0         74.6k  19,053       `derivative_layout`_
+Q7     4       sign-off     +116.4     0         +7.7      0         0         74.6k  19,053       `derivative_layout`_
+Q8     4       final        +34.2      0         +6.9      0         0         74.6k  19,053       `derivative_layout`_
+Q8     4       sign-off     +38.8      0         +6.7      0         0         74.6k  19,053       `derivative_layout`_
+Q9     4       placement    -36.6      -57.1     n/a       0         n/a       74.6k  19,053       `derivative_layout`_
+Q9     4       final        +45.9      0         +8.9      0         0         74.6k  19,053       `derivative_layout`_
+Q9     4       sign-off     +53.1      0         +8.5      0         0         74.6k  19,053       `derivative_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
 route uses 0.25.
+
+(2) Q rows give the flow's own global route, whose overflow is counted in edges over the adjusted capacity. V rows
+are the ECO's flow slack and the worst hold that the hand-off views' sessions read without a port driver. Q rows
+time the four-lane derivative on the updated kit (setup at SS, hold at FF, sign-off rows from ``--only
+slack,electrical``).
 
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst
@@ -43,3 +63,5 @@ route uses 0.25.
 .. _hold_repair: hold_repair.rst
 .. _release: release.rst
 .. _eco: eco.rst
+.. _handoff_timing: handoff_timing.rst
+.. _derivative_layout: derivative_layout.rst
