@@ -132,10 +132,67 @@ hold at FF (ps)                 +16.6        +11.5        +13.6
 utilization                     62.6%        59.3%        59.3%
 ==============================  ===========  ===========  ===========
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes the ECO build only: its repair ends with a hold pass at the inputs under the hand-off
+views' constraints, which added 10 buffers (runs/handoff_timing.rst). The frozen build's scripts took the
+derivative's plan file and layer RC through settings and a chain-end rule, and its netlist, DEF and extraction
+stayed byte for byte those of release 1.0.
+
+- S7 and E3, the whole command with ``--record`` on a fresh clone of commit c00d140, built by make from an empty
+  build folder (``make signoff``, 85 minutes): SIGNOFF PASS for the frozen build (27 checks passed) and for the ECO
+  build (28 passed, ``frozen`` among them: 26 cells added, none removed, resized or moved, 53 nets rerouted). The
+  lock check had nothing to compare in the clone, which lies outside the project's folder. Every own check and
+  self-test passed (19 of 19). Commit 4b419d4 records the figures.
+- S8 and E4, the release runs: a fresh clone of commit 4b419d4, built by make from an empty build folder, and
+  ``make signoff SIGNOFF_FLAGS=--release``. The command gave SIGNOFF PASS for the frozen build
+  (S8, 28 checks passed, the record among them) and for the ECO build (E4, 29 passed, ``frozen`` and the record
+  among them), with figures equal to S7's and E3's. The own checks that followed stopped when the machine's disk
+  filled up with other work folders: 10 had passed, six failed on writes that found no space, the last one did
+  not finish, and the kit update's views were lost with them. After space was freed, the same clone ran every
+  own check again (``scripts/run_checks.sh`` with the 17 targets of ``make signoff``): 16 passed, and
+  ``check-kit-update`` failed because the kit's folder was still empty, as a check that can't read its input must.
+  The next target rebuilt the kit's views, and ``check-kit-update`` then passed on its own. Every own check and
+  self-test of the release has therefore passed on that clone, but not in one uninterrupted ``make signoff``.
+
+==================================  ========================  ========================
+figure                              S7 (frozen)               E3 (ECO)
+==================================  ========================  ========================
+setup ``func`` at SS (ps)           +63.9                     +59.3
+hold at FF (ps)                     +11.5                     +13.6
+setup ``shift`` at SS (ps)          +647.5                    +646.1
+clock skew, port skew (ps)          24.6, 12.1                25.6, 12.9
+power, workload activity (mW)       43.6                      43.8
+static drop                         1.79% (12.5 mV)           1.79% (12.5 mV)
+utilization                         59.3%                     59.3%
+placed instances                    78,358                    78,384
+DRC violations (63 windows)         0                         0
+die area (um2)                      30,560.7                  30,560.7
+==================================  ========================  ========================
+
+DRC on the hand-off GDS
+~~~~~~~~~~~~~~~~~~~~~~~
+
+E3 judged the default draw of 63 windows on the ECO's GDS. Two more draws ran on the same GDS (``make eco`` at
+commit 24272b8, whose DEF is the one of E3), each with ``signoff run signoff/leg_matcher_eco.toml --only drc
+--seed N`` and its own output folder:
+
+=========  =======  ==========  ============================
+draw       windows  violations  markers of the stock rules
+=========  =======  ==========  ============================
+E3         63       0           48,335
+seed 7     63       0           48,289
+seed 13    63       0           48,372
+=========  =======  ==========  ============================
+
+The three draws may overlap, so they cover at most 189 of the 315 windows. The rest of the die was not judged by
+the deck.
+
 Not checked
 -----------
 
-- The deck judged three draws of 63 windows each on the frozen layout, and one draw on the ECO's.
+- The deck judged three draws of 63 windows each on the frozen layout and on the ECO's.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates.
 - Sign-off's RTL check rests one compare point, ``u_eval_sum.passed``, on random cycles, not a proof.
 - Power and drop use the workload's activity from the bench, which is not the chip's traffic.

@@ -6,53 +6,61 @@ series and side. Each leg update re-evaluates the strategies that use its series
 meets its net limit is locked on all of its legs, walked level by level to size the fill, committed to every
 replica of the leg book and reported. The block is one flat level, `leg_matcher`, closed on ASAP7 at 1,111 ps
 with two leg lanes and 8 SRAM macros, and then taken through a kit update by ECO. Chip integration receives the
-ECO build.
+ECO build. A derivative at the planned four lanes, `leg_matcher_4lane` with 12 macros, is built on the updated
+kit from the same RTL.
 
-![ECO build: the macro row along the north edge, logic in the south band](runs/leg_matcher_eco.png)
+![Floorplan of the ECO build: macro row along the north edge, logic in the south band, pins by interface](runs/leg_matcher_floorplan.png)
+
+The picture is drawn by `make floorplan-picture` from the ECO build's DEF; the routed layout is in
+runs/leg_matcher_eco.png.
 
 ## Targets and results
 
 The frozen build is the layout that make builds from the frozen RTL on the kit as installed. The ECO build is
 that layout after the kit update (banned cells, wire capacitance +12% on M1 to M5 and +6% on M6 and M7), on the
-updated views. Both columns come from a fresh clone of commit 51b9ccc built by make from an empty build folder:
-the whole sign-off runs S5 (frozen) and E1 (ECO) with `--record`, and the own checks of `make signoff` on the
-same databases (runs/release.rst). The release runs S6 and E2 gave the same figures.
+updated views. Their columns come from runs S7 and E3, the whole sign-off with `--record` on a fresh clone of
+commit c00d140 built by make from an empty build folder, and from the own checks of the same `make signoff`
+(runs/release.rst). The derivative's column comes from run Q9, its bench runs and the partial sign-off runs named in
+runs/derivative_layout.rst (slack, electrical, power, ir and drc on Q9's layout); it has not had a whole
+sign-off.
 
-| target | limit | frozen build (S5) | ECO build (E1) |
-| --- | --- | --- | --- |
-| core clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1,111 ps | +63.9 ps | +59.4 ps |
-| hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +11.5 ps | +13.6 ps |
-| AXI4-Lite clock `axi_clk`, edge-aligned half rate | 2,222 ps | timed with `clk`, in the slack above | same |
-| scan shift mode at 100 MHz, setup at SS | 10 ns | +647.5 ps | +646.1 ps |
-| port budgets (leg 450, strategy 500, fill 560, AXI 1,200 ps) | as stated | sdc and slack pass, port skew 12.1 ps | sdc and slack pass, port skew 12.9 ps |
-| SLVT share of instances | at most 32% | 2.12% | 2.12% |
-| static IR drop per rail, 3 mW per SRAM (estimate, see below) | at most 3% | 1.79% (12.5 mV) at 43.6 mW | 1.79% (12.5 mV) at 43.8 mW |
-| throughput, strategies that fit the lanes | at least 950 evaluations per 1,000 cycles | 970 | same RTL and bench |
-| leg update to lock grant, no contention | at most 14 cycles | 14 (13 for one or two legs) | same RTL and bench |
-| banned cells (kit update) | 0 | 0 | 0 |
-| instances | about 50,000 (estimate) | 68,140 synthesized, 78,358 placed | 78,374 placed |
-| ECO headroom: setup at SS, hold at FF, density | 40 ps, 10 ps, under 70% | 63.9 ps, 11.5 ps, 59.3% | n/a |
-| outline (die area goal) | at most 30,561 um2 | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen |
+| target | limit | frozen build (S7) | ECO build (E3) | derivative (Q9, not signed off) |
+| --- | --- | --- | --- | --- |
+| core clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1,111 ps | +63.9 ps | +59.3 ps | +53.1 ps |
+| hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +11.5 ps | +13.6 ps | +8.5 ps |
+| AXI4-Lite clock `axi_clk`, edge-aligned half rate | 2,222 ps | timed with `clk`, in the slack above | same | same |
+| scan shift mode at 100 MHz, setup at SS | 10 ns | +647.5 ps | +646.1 ps | +668.8 ps (flow) |
+| port budgets (leg 450, strategy 500, fill 560, AXI 1,200 ps) | as stated | sdc and slack pass, port skew 12.1 ps | sdc and slack pass, port skew 12.9 ps | slack passes |
+| SLVT share of instances | at most 32% | 2.12% | 2.12% | 3.27% |
+| static IR drop per rail, 3 mW per SRAM (estimate) | at most 3% | 1.79% (12.5 mV) at 43.6 mW | 1.79% (12.5 mV) at 43.8 mW | 1.94% (13.6 mV) at 58.8 mW |
+| throughput, strategies that fit the lanes | at least 950 evaluations per 1,000 cycles | 970 | same RTL and bench | 972 (1 to 4 legs) |
+| leg update to lock grant, no contention | at most 14 cycles | 14 (13 for one or two legs) | same RTL and bench | 13 for 1 to 4 legs |
+| banned cells (kit update) | 0 | 0 | 0 | 0 |
+| instances | about 50,000 (estimate); cap 100,000 at four lanes | 68,132 synthesized, 78,358 placed | 78,384 placed | 74,645 synthesized, 86,441 placed |
+| ECO headroom: setup at SS, hold at FF, density | 40 ps, 10 ps, under 70% | 63.9 ps, 11.5 ps, 59.3% | n/a | n/a (no ECO) |
+| outline (die area goal) | 30,561 um2; 37,789 um2 at four lanes | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen | 37,788.7 um2 |
 
-Both builds are signed off. Release 1.0 is commit 11ec825: on a fresh clone built by make from an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the frozen build (run S6) and for the ECO
-build on the updated kit (run E2), with nothing pending, and every own check passed (runs/release.rst). The ECO
-found no banned cell in the frozen layout and added 16 hold buffers (runs/eco.rst). What stays open is listed
-below, none of it a missed target.
+Release 1.0.1 is commit 4b419d4: on a fresh clone built by make from an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the frozen build (run S8) and for the ECO build (run E4), each
+against the committed record. Its own checks stopped on a full disk of the machine and were run again in the same
+clone, where all 17 passed (runs/release.rst). It adds to
+release 1.0 (commit 11ec825) a hold pass at the inputs in the ECO, so that the hand-off views, which have no port
+driver, meet hold at every corner (runs/handoff_timing.rst), and clock reports and integration notes that give
+both trees at every corner on the routed database. The frozen build is byte for byte that of release 1.0.
 
 ## Repository
 
 | folder | contents |
 | --- | --- |
 | doc/ | the specification (plan.rst and interface.rst), the review table and the integration notes |
-| rtl/ | the RTL, one module per file, with SRAM wrappers under rtl/sram/ and own SRAM models under rtl/models/ |
+| rtl/ | the RTL, one module per file, with SRAM wrappers under rtl/sram/ and own SRAM models under rtl/models/; `leg_matcher_4lane.sv` sets the derivative's lane count |
 | tb/ | the self-checking testbench, its reference model and the four-state reset bench |
 | model/ | two Murphi models of the lock, stale, queue and commit rules |
-| constraints/ | the SDC of each mode (`func`, `shift`) and the flow's copy |
-| flow/ | floorplan, macro, pin, grid, scan, clock-tree and routing scripts, the hand-off views and the flow settings |
+| constraints/ | the SDC of each mode (`func`, `shift`), the flow's copy and the views' copy |
+| flow/ | floorplan, macro, pin, grid, scan, clock-tree and routing scripts, the hand-off views and the flow settings; flow/leg_matcher_4lane/ holds the derivative's plan, settings and grid, and flow/derivative.mk its build |
 | eco/ | the kit-update views, their check, and the ECO's stages on the frozen database |
-| scripts/ | own checks: floorplan and scan targets, SLVT share, scan shift, four-state reset, frozen macros and grid, banned instances, size by unit |
-| signoff/ | the sign-off configurations of the frozen and ECO builds, the updated corners and the locked limits |
+| scripts/ | own checks: floorplan and scan targets, SLVT share, scan shift, four-state reset, frozen macros and grid, banned instances, size by unit; the floorplan picture and the SPEF comparison |
+| signoff/ | the sign-off configurations of the frozen, ECO and derivative builds, the updated corners and the locked limits |
 | tools/ | everything that names the synthesis tool, the router, the simulator and the equivalence checker |
 | runs/ | the table of runs, a record of each run that decided something, the recorded sign-off figures and the layout pictures |
 | tests/cases/ | inputs written here for the checks' self-tests and the models' counterexamples |
@@ -60,47 +68,77 @@ below, none of it a missed target.
 ## Building and testing
 
 The project needs the machine's sign-off command (`signoff`, version 1.6d), the OpenROAD flow scripts with the
-ASAP7 platform, and the four tools that tools/README.rst lists. Only the sign-off command's SIGNOFF PASS counts
-as signed off. `build/` is made afresh by every command, and each stage reruns when the content of its inputs
-changes.
+ASAP7 platform, the four tools that tools/README.rst lists, and ImageMagick's `convert` for the pictures. Only the
+sign-off command's SIGNOFF PASS counts as signed off. `build/` is made afresh by every command, and each stage
+reruns when the content of its inputs changes.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutants; the flow through placement with its constraint, macro and supply checks; the equivalence proof of the placed netlist; sign-off's early checks of the placed DEF; the floorplan check's self-test |
-| `make` | synthesis to the frozen GDS, the updated kit views, the ECO and its hand-off views under build/leg_matcher/eco/handoff/ |
-| `make signoff` | both builds, the whole sign-off command on each with `--record`, then the own checks of both and their self-tests |
+| `make test` | the CI checks, below |
+| `make` | synthesis to the frozen GDS, the updated kit views, the ECO, the derivative's GDS and the hand-off views of the ECO and the derivative |
+| `make signoff` | all three builds, the whole sign-off command on each with `--record`, then the own checks of each and their self-tests |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, against the committed record |
 | `make model` | the protocol models, outside CI (`make model-faults` shows each fix's counterexample) |
 | `make size-by-unit` | the cells and registers of each unit, from a synthesis with every module kept |
 
+`make test` runs these steps:
+
+| step | build | what it checks |
+| --- | --- | --- |
+| `ci-function` | frozen (`LANES = 2`) | sign-off's lock, design, bench, coverage and mutants |
+| `ci-flow` | frozen | the flow through placement, with its constraint, macro and supply checks and the floorplan and scan targets |
+| `ci-equiv` | frozen | the equivalence proof of the placed netlist |
+| `ci-early` | frozen | sign-off's early checks of the placed DEF |
+| `check-floorplan-selftest` | frozen | the floorplan check refuses leg pins on the south edge |
+| `ci-function-4lane` | derivative | sign-off's lock, design and bench at `LANES = 4` |
+| `ci-flow-4lane` | derivative | the flow through placement on the updated kit, with the same checks against its own plan |
+| `equiv-4lane` | derivative | the equivalence proof of its placed netlist |
+| `ci-early-4lane` | derivative | sign-off's early checks of its placed DEF |
+| `check-floorplan-4lane-selftest` | derivative | the floorplan check refuses a core one row short of the plan |
+
 ## Decisions
 
-- `LANES = 2`. The first synthesis gave 72,231 cells at four lanes, 71,032 at three and 70,137 at two, and two
-  lanes come nearest the estimate of 50,000 (runs/first_placement.rst). Strategies of three or four legs take two
-  evaluation passes. The plan gives each unit's share of the 68,140 cells.
+- `LANES = 2` for release 1.0. The first synthesis gave 72,231 cells at four lanes, 71,032 at three and 70,137 at
+  two, and two lanes come nearest the estimate of 50,000 (runs/first_placement.rst). Strategies of three or four
+  legs take two evaluation passes. The plan gives each unit's share of the 68,140 cells.
 - The outline is 4:1, core 343.98 x 86.13 um (die 346.14 x 88.29 um), 319 rows. The frozen RTL synthesizes to
   15,327.8 um2 with its macros, 51.7% of the core at the floorplan; exactly 52% would take one row less.
 - Hold repair runs at a 14 ps margin, the SRAM clocks hang one level higher on the tree and the chains are
   stitched again by clock leaf after the tree. This cut the hold buffers from 17,404 to 4,841 (runs/hold_repair.rst).
 - The held-word bound of the leg port is 10 cycles, derived from the pipeline, and the RTL kept its registered
   issue stop (doc/design_review.rst, M3).
+- The block meets hold at its inputs with a minimum input delay of 0 and no port driver, so that its views need
+  no minimum arrival from the chip (runs/handoff_timing.rst).
+- The derivative keeps the block's scripts and RTL. Its plan puts the 39.42 um of extra core width into the
+  series-map channel and the leg gap, its grid doubles M7 and tightens M8, the placer aims its trial route at 90%,
+  and the tree builder prices the clock trunks on M6 and M7, where they are routed (doc/plan.rst, Four-lane
+  derivative).
 
 ## RTL freeze
 
 The RTL is frozen at commit a040819 (the grant-wait issue hold), and the outline, pins, macro placement and grid
-with it. rtl/ has not changed since. The ECO changed no RTL and no frozen script.
+with it. rtl/ has not changed since, apart from the derivative's own top module, which only sets `LANES = 4`. The
+ECO changed no RTL and no frozen script, and the scripts that the derivative shares build the frozen layout byte
+for byte as before.
 
 ## Open
 
-- The SRAMs have typical views only, so their paths, power and share of the drop are estimates in both builds.
-- The instance count, 68,140 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
+- The derivative has had no whole sign-off yet, and release 1.1 has not been made. What ran on it is in
+  runs/derivative_layout.rst.
+- The SRAMs have typical views only, so their paths, power and share of the drop are estimates in every build.
+- The instance count, 68,132 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
   plan shows where the estimate was short.
-- Mutants 95, 99 and 100 of the default draw and 1 and 90 of the draw with seed 2 survive. The plan argues why
-  each changes nothing at the ports or registers within a bench run (section Surviving mutants). The test that
-  kills the seed-2 mutant 104 rests on one collision in the bench's timing.
+- Mutants 95, 99 and 100 of the default draw and 1 and 90 of the draw with seed 2 survive, and the derivative's
+  draw leaves three. The plan argues why each changes nothing at the ports or registers within a bench run
+  (section Surviving mutants). The test that kills the seed-2 mutant 104 rests on one collision in the bench's
+  timing.
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
-- The DRC deck judged three draws of 63 of the 315 windows on the frozen layout and one on the ECO's.
-- The `axi_clk` tree drifts against `clk` at the crossing after routing (31.0 ps at SS on the ECO build), which
-  has not been traced; sign-off's timing of the crossing passes.
+- The DRC deck judges 63 of the 315 windows a draw: three draws on the frozen layout and three on the ECO's.
+- Routed `clk` in the derivative still arrives about 11 ps before the tree builder's estimate at SS after the
+  trunk layers were named; that half of the error is not traced.
+- The derivative's routing margin is thin: the slot vectors' prefix networks still crowd the rows under the limit
+  macro (95% of what fits at the tightest spot).
+- Sign-off's extraction grounds a coupling piece under 0.1 fF on one of its two nets only, so a per-net comparison
+  of its SPEFs across a change of rules shows nets above the rules' ratio (runs/eco.rst).
 - The bench's own bounds (a 4,000-cycle drain, 200 and 40-cycle windows, the M2 bound with about 3 cycles of slack)
   are assumptions of the bench, not of the specification.
