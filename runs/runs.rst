@@ -34,6 +34,8 @@ V1     2       views, ECO   +52.9      0         -0.56     n/a       n/a       6
 V2     2       views, ECO   +52.8      0         +4.62     n/a       n/a       68.1k  15,328       `handoff_timing`_
 S7     2       whole        +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
 E3     2       whole, ECO   +59.3      0         +13.6     n/a       0         68.1k  15,328       `eco`_
+S8     2       release      +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+E4     2       release ECO  +59.3      0         +13.6     n/a       0         68.1k  15,328       `release`_
 Q1     4       placement    -19.7      -40.3     n/a       2 (2)     n/a       74.6k  19,053       `derivative_layout`_
 Q1     4       final        +64.4      0         +9.6      2         0         74.6k  19,053       `derivative_layout`_
 Q1     4       sign-off     +70.6      0         +9.6      2         0         74.6k  19,053       `derivative_layout`_
