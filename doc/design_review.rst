@@ -232,3 +232,34 @@ transfer, and minor otherwise.
      - bench run ``test=lock_races`` at ``LANES = 4`` (eleven one-pass spinners on the asks and on the bids; ten
        leave a free issue cycle, so the case takes eleven), model runs ``pipeline_spin`` and
        ``pipeline_spin_no_LAND``
+   * - D4
+     - The derivative's first build (Q1) left two global-route edges over capacity on M6 under the limit macro.
+       The 256-bit slot vectors and their prefix networks lie in bit order along x, and about 255 wires of each
+       cross the middle of its span in the few rows that the macros and the report queue leave free.
+     - serious
+     - The derivative's placer aims its trial route at 90% of what fits, so it swells the crowded cells. A
+       blockage under the center group and a wider limit channel were tried and made it worse.
+     - runs Q1 to Q5 and Q9 (runs/derivative_layout.rst): no edge over capacity, 95% to 96% at the tightest spot
+   * - D5
+     - The derivative's grid doubled the M7 straps' width to 1.088 um against the placed drop, and the deck
+       limits an M7 strap to 0.64 um (65 markers of M7.W.2 in a partial sign-off of Q8).
+     - serious
+     - M7 doubles by pitch (0.544 um every 5.4 um) and M8 goes to a 6.4 um pitch, which keeps the drop.
+     - run Q9: ``drc`` passes, sign-off's drop 1.94% on VDD
+   * - D6
+     - The tree builder prices the clock trunks on the floorplan's clock layers, M4 to M7, while the router
+       lays them on M6 and M7. The ``axi_clk`` tree, balanced on that price, arrived 36.6 ps after ``clk`` at
+       the crossing once routed (31.0 ps on the block's ECO build).
+     - minor
+     - The derivative names its trunk layers, so that the tree is built and balanced on their resistance. The
+       block keeps its frozen trees, whose crossing paths keep their slack.
+     - runs K1 to K3 (runs/handoff_timing.rst) and Q7: 7.6 ps at SS
+   * - D7
+     - Placement repair buffered a scan link, so the restitch after the tree lost the next flop of chain 9, and
+       three chains ended on flops without reset, so ``scan_out`` stayed unknown after reset on the derivative's
+       netlist.
+     - minor
+     - The restitch follows a link through buffers and ends every chain on a flop that the reset clears. The
+       block's chains already ended so.
+     - runs Q1 and Q8: ``check-reset-4lane`` and ``check-scan-4lane`` pass on the final netlist
+
