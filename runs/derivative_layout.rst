@@ -284,3 +284,19 @@ On Q9's final layout, ``signoff run signoff/leg_matcher_4lane.toml --only drc`` 
 no violation), and ``--only slack,electrical,power,ir`` passed with setup +53.1 ps at SS, hold +8.5 ps at FF,
 58.8 mW with the workload's activity, and a static drop of 13.6 mV (1.94%) on VDD and 8.8 mV (1.26%) on VSS.
 The flow's final setup is 7.2 ps below sign-off's here, and its hold 0.4 ps above it.
+
+Whole sign-off (DS1)
+--------------------
+
+A fresh clone of commit d192827 built Q9's layout with ``make final-4lane`` (its DEF byte for byte Q9's), and
+``signoff run signoff/leg_matcher_4lane.toml -j 4 --record`` ran every check on it in 36 minutes::
+
+    figures: bench_evals_per_kcycle=972 bench_grant_latency_cycles=13 bench_cycles=13464 synth_cells=74633
+      die_area_um2=37789 ... power_mw=58.772 setup_slack_ns=0.053057 hold_slack_ns=0.008505
+    SIGNOFF PASS leg_matcher_4lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The goals on the die area, the evaluation rate and the grant latency passed. Shift setup was +664.4 ps, clock
+skew 24.6 ps, port skew 7.3 ps, utilization 58.8%, 86,429 placed instances, DRC 0 in 78 windows, and the mutant
+draw caught 29 of 30 and 18 of 20 (survivors 11, 93 and 108, as on the bench alone). The lock check had nothing to
+compare in a clone outside the project's folder. The figures are recorded in runs/signoff.csv. This is not a
+release: release 1.1 needs the record and release runs of all three configurations on one fresh clone.

@@ -47,6 +47,7 @@ Q8     4       sign-off     +38.8      0         +6.7      0         0         7
 Q9     4       placement    -36.6      -57.1     n/a       0         n/a       74.6k  19,053       `derivative_layout`_
 Q9     4       final        +45.9      0         +8.9      0         0         74.6k  19,053       `derivative_layout`_
 Q9     4       sign-off     +53.1      0         +8.5      0         0         74.6k  19,053       `derivative_layout`_
+DS1    4       whole        +53.1      0         +8.5      n/a       0         74.6k  19,053       `derivative_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own

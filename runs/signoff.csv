@@ -15,6 +15,22 @@ leg_matcher,setup_slack_ns,0.063876
 leg_matcher,synth_cells,68132
 leg_matcher,timed_endpoints,57956
 leg_matcher,wire_length_um,566949
+leg_matcher_4lane,bench_cycles,13464
+leg_matcher_4lane,bench_evals_per_kcycle,972
+leg_matcher_4lane,bench_grant_latency_cycles,13
+leg_matcher_4lane,cell_area_um2,12554.1
+leg_matcher_4lane,core_area_um2,36748.9
+leg_matcher_4lane,die_area_um2,37788.7
+leg_matcher_4lane,excepted_endpoints,8
+leg_matcher_4lane,exceptions,6
+leg_matcher_4lane,hold_slack_ns,0.008505
+leg_matcher_4lane,max_delays_ns,1.111
+leg_matcher_4lane,period_ns,1.111
+leg_matcher_4lane,power_mw,58.7723
+leg_matcher_4lane,setup_slack_ns,0.053057
+leg_matcher_4lane,synth_cells,74633
+leg_matcher_4lane,timed_endpoints,65366
+leg_matcher_4lane,wire_length_um,626901
 leg_matcher_eco,bench_cycles,12788
 leg_matcher_eco,bench_evals_per_kcycle,970
 leg_matcher_eco,bench_grant_latency_cycles,14

@@ -20,23 +20,23 @@ The frozen build is the layout that make builds from the frozen RTL on the kit a
 that layout after the kit update (banned cells, wire capacitance +12% on M1 to M5 and +6% on M6 and M7), on the
 updated views. Their columns come from runs S7 and E3, the whole sign-off with `--record` on a fresh clone of
 commit c00d140 built by make from an empty build folder, and from the own checks of the same `make signoff`
-(runs/release.rst). The derivative's column comes from run Q9, its bench runs and the partial sign-off runs named in
-runs/derivative_layout.rst (slack, electrical, power, ir and drc on Q9's layout); it has not had a whole
-sign-off.
+(runs/release.rst). The derivative's column comes from run DS1, the whole sign-off with `--record` of the derivative's
+layout Q9 on a fresh clone of commit d192827, and from the own checks on the same clone
+(runs/derivative_layout.rst). DS1 gave SIGNOFF PASS, goals included; release 1.1 has not been made yet.
 
-| target | limit | frozen build (S7) | ECO build (E3) | derivative (Q9, not signed off) |
+| target | limit | frozen build (S7) | ECO build (E3) | derivative (DS1) |
 | --- | --- | --- | --- | --- |
 | core clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1,111 ps | +63.9 ps | +59.3 ps | +53.1 ps |
 | hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +11.5 ps | +13.6 ps | +8.5 ps |
 | AXI4-Lite clock `axi_clk`, edge-aligned half rate | 2,222 ps | timed with `clk`, in the slack above | same | same |
-| scan shift mode at 100 MHz, setup at SS | 10 ns | +647.5 ps | +646.1 ps | +668.8 ps (flow) |
-| port budgets (leg 450, strategy 500, fill 560, AXI 1,200 ps) | as stated | sdc and slack pass, port skew 12.1 ps | sdc and slack pass, port skew 12.9 ps | slack passes |
+| scan shift mode at 100 MHz, setup at SS | 10 ns | +647.5 ps | +646.1 ps | +664.4 ps |
+| port budgets (leg 450, strategy 500, fill 560, AXI 1,200 ps) | as stated | sdc and slack pass, port skew 12.1 ps | sdc and slack pass, port skew 12.9 ps | sdc and slack pass, port skew 7.3 ps |
 | SLVT share of instances | at most 32% | 2.12% | 2.12% | 3.27% |
 | static IR drop per rail, 3 mW per SRAM (estimate) | at most 3% | 1.79% (12.5 mV) at 43.6 mW | 1.79% (12.5 mV) at 43.8 mW | 1.94% (13.6 mV) at 58.8 mW |
 | throughput, strategies that fit the lanes | at least 950 evaluations per 1,000 cycles | 970 | same RTL and bench | 972 (1 to 4 legs) |
 | leg update to lock grant, no contention | at most 14 cycles | 14 (13 for one or two legs) | same RTL and bench | 13 for 1 to 4 legs |
 | banned cells (kit update) | 0 | 0 | 0 | 0 |
-| instances | about 50,000 (estimate); cap 100,000 at four lanes | 68,132 synthesized, 78,358 placed | 78,384 placed | 74,645 synthesized, 86,441 placed |
+| instances | about 50,000 (estimate); cap 100,000 at four lanes | 68,132 synthesized, 78,358 placed | 78,384 placed | 74,633 synthesized, 86,429 placed |
 | ECO headroom: setup at SS, hold at FF, density | 40 ps, 10 ps, under 70% | 63.9 ps, 11.5 ps, 59.3% | n/a | n/a (no ECO) |
 | outline (die area goal) | 30,561 um2; 37,789 um2 at four lanes | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen | 37,788.7 um2 |
 
@@ -123,8 +123,8 @@ for byte as before.
 
 ## Open
 
-- The derivative has had no whole sign-off yet, and release 1.1 has not been made. What ran on it is in
-  runs/derivative_layout.rst.
+- Release 1.1 has not been made: the derivative passed its whole sign-off (DS1), but the record and release runs
+  of all three configurations on one fresh clone are still to come.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates in every build.
 - The instance count, 68,132 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
   plan shows where the estimate was short.
