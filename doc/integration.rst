@@ -230,18 +230,18 @@ west     M4     AXI write            59.48 - 95.58
 Clocks and scan
 ~~~~~~~~~~~~~~~
 
-Insertion delay from each clock pin to its registers on the routed derivative (run Q8, mean of the active edges
-and range, extraction with the raised capacitance):
+Insertion delay from each clock pin to its registers on the routed derivative (run Q9, the layout of DS1, mean
+of the active edges and range, extraction with the raised capacitance):
 
 ===========  =======================  =======================  =======================
 clock        SS (ps)                  TT (ps)                  FF (ps)
 ===========  =======================  =======================  =======================
-``clk``      365.6 (355.8 to 375.3)   272.6 (263.0 to 281.3)   219.5 (209.5 to 228.5)
-``axi_clk``  370.5 (369.5 to 371.8)   273.4 (272.5 to 274.8)   216.0 (214.5 to 217.3)
+``clk``      367.9 (357.8 to 383.7)   278.1 (269.4 to 289.6)   226.3 (217.5 to 235.8)
+``axi_clk``  376.7 (375.3 to 378.5)   277.7 (276.3 to 279.8)   219.0 (217.7 to 221.1)
 ===========  =======================  =======================  =======================
 
-At the crossing registers ``axi_clk`` arrives 8.7 ps after ``clk`` at SS, 2.6 ps at TT and 3.0 ps before it at
-FF, and every path between the clocks keeps at least 12.3 ps of hold. The 16 scan chains hold 15,644 flops, chain
+At the crossing registers ``axi_clk`` arrives 13.8 ps after ``clk`` at SS, 1.9 ps at TT and 6.2 ps before it at
+FF, and every path between the clocks keeps at least 15.1 ps of hold. The 16 scan chains hold 15,644 flops, chain
 15 the 98 ``axi_clk`` flops, and each chain ends on a flop that the reset clears.
 
 Power

@@ -958,7 +958,8 @@ Clock tree and scan
 - The trees are built as in the block. The tree builder prices the trunks on the clock layers that the routing
   settings name, so the derivative names M6 and M7, where the router lays them. The ``axi_clk`` balance then
   holds after routing: ``axi_clk`` arrives 7.6 ps after ``clk`` at the crossing registers at SS, against 36.6 ps
-  when the trunks were priced on M4 to M7 (run Q7).
+  when the trunks were priced on M4 to M7 (run Q7), and 13.8 ps on the final layout (run Q9). The delay chain's
+  step of 24 ps leaves up to 12 ps either way.
 - 16 chains as in the block, chain 15 with the 98 ``axi_clk`` flops, 15,644 scan flops in all, each chain ending
   on a flop that the reset clears.
 
