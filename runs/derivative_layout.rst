@@ -300,6 +300,7 @@ skew 24.6 ps, port skew 7.3 ps, utilization 58.8%, 86,429 placed instances, DRC 
 draw caught 29 of 30 and 18 of 20 (survivors 11, 93 and 108, as on the bench alone). The lock check had nothing to
 compare in a clone outside the project's folder. The figures are recorded in runs/signoff.csv. On the same clone the derivative's own checks
 of ``make signoff`` passed, 10 of 10: floorplan and scan targets, SLVT 3.27%, no banned instance, scan shift
-through 16 chains (15,644 flops), four-state reset on the final netlist, clock report, drop per rail, and the
+through 16 chains (15,644 flops), four-state reset on the final netlist, clock report (``axi_clk`` 13.8 ps
+after ``clk`` at the crossing at SS, -6.2 ps at FF, crossing hold at least 15.1 ps), drop per rail, and the
 self-tests of the floorplan, scan and reset checks. This is not a
 release: release 1.1 needs the record and release runs of all three configurations on one fresh clone.
