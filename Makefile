@@ -17,6 +17,7 @@ include eco/kit.mk
 include eco/eco.mk
 include scripts/pictures.mk
 include flow/derivative.mk
+include flow/clock_error.mk
 
 .PHONY: all handoff test ci ci-function ci-function-4lane ci-early signoff signoff-command signoff-eco-command bench check-reset check-reset-selftest
 
