@@ -252,7 +252,9 @@ transfer, and minor otherwise.
        the crossing once routed (31.0 ps on the block's ECO build).
      - minor
      - The derivative names its trunk layers, so that the tree is built and balanced on their resistance. The
-       block keeps its frozen trees, whose crossing paths keep their slack.
+       block keeps its frozen trees, whose crossing paths keep their slack. The rest of the gap is the
+       estimate's capacitance per micron on clock wires, above the extracted one, and the root's spacing
+       (13.0 ps of the derivative's 12.0 ps error, ``make clock-error-4lane``). It stays in both builds.
      - runs K1 to K3 (runs/handoff_timing.rst) and Q7: 7.6 ps at SS
    * - D7
      - Placement repair buffered a scan link, so the restitch after the tree lost the next flop of chain 9, and

@@ -98,8 +98,9 @@ Clocks
   two clock pins of every slice and time that skew against the block's own figures.
 - The tree builder balanced the ``axi_clk`` tree to within 12 ps of the ``clk`` tree's mean arrival at the
   crossing registers, on its wire estimate. On the routed ECO build ``axi_clk`` arrives 31.0 ps after ``clk`` there
-  at SS, 17.8 ps at TT and 8.3 ps at FF, because the ``clk`` trunks were routed on M6 and M7, faster than the
-  estimate. Every path between the clocks keeps at least 17.3 ps of hold and 154 ps of setup slack
+  at SS, 17.8 ps at TT and 8.3 ps at FF, because the routed ``clk`` trunks are faster than the estimate. They
+  carry less capacitance per micron than the estimate gives them, the root more so under its double spacing,
+  and they lie on M6 and M7 rather than on the estimate's M4 to M7. Every path between the clocks keeps at least 17.3 ps of hold and 154 ps of setup slack
   (runs/handoff_timing.rst).
 - In shift mode both clocks run at 10 ns.
 

@@ -338,9 +338,10 @@ Clock trees
   200 ps earlier than ``clk`` at the crossing. A step after the tree adds buffers at the ``axi_clk`` root until
   the mean arrival of the ``axi_clk`` registers is within 12 ps of the ``clk`` registers that exchange data with
   them. The balance holds on the tree builder's estimate only, which prices the trunks on the clock layers of
-  the floorplan, M4 to M7. The router lays the ``clk`` trunks on M6 and M7, whose resistance is about 0.6 times
-  that of M4 and M5, so routed ``clk`` arrives about 25 ps earlier at SS, while the ``axi_clk`` delay cells do
-  not move. The crossing keeps its slack with that gap
+  the floorplan, M4 to M7, at a capacitance per micron above what extraction gives clock wires. Routed ``clk``
+  arrives about 25 ps earlier at SS, of which 17.6 ps come from that capacitance and the root's double spacing
+  and 6.6 ps from the trunks lying on M6 and M7, whose resistance is about 0.6 times that of M4 and M5. The
+  ``axi_clk`` delay cells do not move. The crossing keeps its slack with that gap
   (runs/handoff_timing.rst).
 - After the tree the constraints are read again with propagated clocks, so that the port budgets follow the
   tree, and timing is repaired with 20 ps of setup and 14 ps of hold margin. The hold margin is the ECO's 10 ps
@@ -959,7 +960,9 @@ Clock tree and scan
   settings name, so the derivative names M6 and M7, where the router lays them. The ``axi_clk`` balance then
   holds after routing: ``axi_clk`` arrives 7.6 ps after ``clk`` at the crossing registers at SS, against 36.6 ps
   when the trunks were priced on M4 to M7 (run Q7), and 13.8 ps on the final layout (run Q9). The delay chain's
-  step of 24 ps leaves up to 12 ps either way.
+  step of 24 ps leaves up to 12 ps either way. Of the 12.0 ps by which routed ``clk`` beats the estimate on Q9,
+  13.0 ps come from the clock wires' lower extracted capacitance and the root's spacing, against small rises
+  from length, layers and vias (``make clock-error-4lane``, runs/derivative_layout.rst).
 - 16 chains as in the block, chain 15 with the 98 ``axi_clk`` flops, 15,644 scan flops in all, each chain ending
   on a flop that the reset clears.
 

@@ -125,9 +125,9 @@ final setup SS / hold FF                          +54.6 / +8.1 ps     +112.8 / +
 global route, edges over capacity                 0                   0
 ================================================  ==================  ==================
 
-Routed ``clk`` still arrives 10.8 ps before the estimate at SS in Q7, so the layer explains about half of the
-error. The rest was not traced. The chain's step of 24 ps and its stop at a gap under 12 ps leave up to 12 ps
-either way in any case.
+Routed ``clk`` still arrives 10.8 ps before the estimate at SS in Q7. The section Clock estimate error below
+traces that remainder on Q9's database. The chain's step of 24 ps and its stop at a gap under 12 ps leave up to
+12 ps either way in any case.
 
 Final figures (Q7)
 ------------------
@@ -180,7 +180,7 @@ Still open
 
 * The drop is the flow's vectorless estimate. Sign-off's power and ir checks, and the whole sign-off, were not
   run on these databases.
-* Half of the routed clock error at the crossing is untraced.
+* Half of the routed clock error at the crossing was untraced here (traced below, Clock estimate error).
 
 Chain ends after reset (Q8)
 ---------------------------
@@ -304,3 +304,48 @@ through 16 chains (15,644 flops), four-state reset on the final netlist, clock r
 after ``clk`` at the crossing at SS, -6.2 ps at FF, crossing hold at least 15.1 ps), drop per rail, and the
 self-tests of the floorplan, scan and reset checks. This is not a
 release: release 1.1 needs the record and release runs of all three configurations on one fresh clone.
+
+Clock estimate error
+--------------------
+
+The tree step's estimate of ``clk`` at the crossing registers and the routed, extracted arrival were compared
+level by level with ``make clock-error-4lane`` (and ``make clock-error`` for the frozen block), on copies of
+the databases that the release 1.1 clone built (the derivative's layout is Q9's, rebuilt). The target replaces
+the estimate's parasitics of the 95 nets on the crossing paths with the extracted ones one property at a time
+and times the tree after each step. Its last step reproduces the extracted mean. The tree does not change after
+the tree step: the estimate on the final database reads the same 374.80 ps, and no tree buffer was moved or
+resized::
+
+    mean clk arrival at 681 crossing registers, slow corner: tree step 374.80 ps, estimate 374.80 ps, extracted 362.83 ps
+    root clknet_0_clk: 0.1330 fF/um; 2 plain trunks on M6: 0.1524 fF/um; without its rule x1.146
+
+=====================  ==================  ==================
+step, SS (ps)          derivative          frozen block
+=====================  ==================  ==================
+wire length            +0.60               +0.58
+layer resistance       +0.48               -6.59
+layer capacitance      +0.89               not modelled (1)
+vias                   +0.93               +0.79
+capacitance per um     -10.47              -12.47
+root double spacing    -2.56               -5.08
+resistance per um      -0.24               -0.21
+remainder              -1.60               -2.22
+total                  -11.98              -25.20
+=====================  ==================  ==================
+
+(1) The frozen tree step priced its trunks over M4 to M7, so the layer step there covers resistance and
+capacitance together.
+
+Most of the error is capacitance. The estimate prices a clock trunk on M6 at 0.167 fF/um, while extraction gives
+the routed trunks 0.143 to 0.154 fF/um, because clock wires have fewer neighbours close by than signal wires (long
+M6 clock nets 0.147 fF/um with 0.046 of coupling, signal nets 0.173 with 0.072). The root's double spacing lowers
+its load further. Lighter loads shorten each buffer's delay and sharpen the slew into the next level, so 8.6 of
+the 12.0 ps are cell delay, mostly in levels 1 to 5. Taking the capacitance first moves up to 1.4 ps between rows
+(-9.05 ps for capacitance per um). The remainder of 1.6 ps is the way resistance and capacitance are spread
+along the routed nets, which the step totals do not match, and was not traced further.
+
+On the frozen block the trunk layers explain 6.6 of the 25.2 ps. Capacitance per um and the root's spacing
+explain 17.6 ps, so the earlier reading of that gap as mostly trunk resistance (runs/handoff_timing.rst) overstated
+the layer's share. The derivative's balance step still works on the estimate, so the 12 ps remain in its crossing
+gap (13.8 ps at SS on Q9). Pricing clock wire at the extracted capacitance would close most of it. That would
+change the derivative's clock scripts and its signed-off layout, so it was not done for release 1.1.

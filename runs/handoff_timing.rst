@@ -103,7 +103,10 @@ from 29.7, 46.1, 52.5, 53.8 and 49.0 ps to 27.0, 39.6, 49.3, 50.0 and 44.2 ps, a
 The tree builder priced these trunks on the clock layers that the floorplan sets, M4 to M7, whose M4 and M5
 resistance is 0.0203 and 0.0193 ohm/um, while the router put them on M6 and M7 (for example 87 um of M6 and
 12 um of M7 on ``clknet_1_0_0_clk``), at 0.0119 and 0.0125 ohm/um. The root's double spacing also lowers its
-extracted load (16.4 to 12.3 fF). The four-lane derivative's runs showed that the tree builder's price follows
+extracted load (16.4 to 12.3 fF). A later comparison step by step (``make clock-error``, in
+runs/derivative_layout.rst, section Clock estimate error) put 6.6 of the 25.2 ps on the trunk layers, 12.5 ps on
+the capacitance per micron, which extraction gives clock wires below the estimate's, 5.1 ps on the root's
+spacing and 2.2 ps on the spread of the wires' resistance and capacitance, so the layers are the smaller part. The four-lane derivative's runs showed that the tree builder's price follows
 those routing layers and not the clock wire value that the tree script sets (runs/derivative_layout.rst). The ``axi_clk``
 insertion is a chain of BUFx4 delay cells with wires of a few microns, which the balancing step after the tree
 added, so routing does not change it. The raised capacitance of the ECO adds 6.8 ps back to ``clk`` at SS. No
