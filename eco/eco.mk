@@ -48,7 +48,7 @@ ECO_ENV = LEG_ROOT=$(LEG_ROOT) KIT_DIR=$(KIT_DIR) ECO_WORK=$(ECO_WORK) ECO_OUT=$
 # As in the flow: a stage reruns when the content of its inputs, its settings or the stage before changes.
 define eco_stamp
 @mkdir -p $(ECO_STAMPS)
-@{ echo "$(2)"; cat $(2); } | sha256sum > $(ECO_STAMPS)/$(1).new
+@{ echo "$(subst $(LEG_ROOT)/,,$(2))"; cat $(2); } | sha256sum > $(ECO_STAMPS)/$(1).new
 @if cmp -s $(ECO_STAMPS)/$(1).new $(ECO_STAMPS)/$(1).sha; then rm $(ECO_STAMPS)/$(1).new; \
 	else mv $(ECO_STAMPS)/$(1).new $(ECO_STAMPS)/$(1).sha; echo "eco stage $(1): inputs changed"; fi
 endef

@@ -29,7 +29,7 @@ DERIVATIVE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 DERIVATIVE_SECTION = $(subst $(FLOW_DIR)/config.mk,$(DERIVATIVE_CONFIG),$(call CONFIG_SECTION,$(1)))
 define derivative_stamp
 @mkdir -p $(DERIVATIVE_STAMPS)
-@{ echo "$(2)"; cat $(2); $(call CONFIG_SECTION,$(3)); $(call DERIVATIVE_SECTION,$(3)); } | sha256sum > $(DERIVATIVE_STAMPS)/$(1).new
+@{ echo "$(subst $(LEG_ROOT)/,,$(2))"; cat $(2); $(call CONFIG_SECTION,$(3)); $(call DERIVATIVE_SECTION,$(3)); } | sha256sum > $(DERIVATIVE_STAMPS)/$(1).new
 @if cmp -s $(DERIVATIVE_STAMPS)/$(1).new $(DERIVATIVE_STAMPS)/$(1).sha; then rm $(DERIVATIVE_STAMPS)/$(1).new; \
 	else mv $(DERIVATIVE_STAMPS)/$(1).new $(DERIVATIVE_STAMPS)/$(1).sha; echo "stage $(1) of $(DERIVATIVE): inputs changed"; fi
 endef

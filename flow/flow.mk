@@ -29,12 +29,13 @@ STAGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds a hash of the
 # inputs, of the settings of its stage in config.mk and of the previous stage's stamp, and is rewritten only when
-# that hash differs. Settings are taken from config.mk by their section headings.
+# that hash differs. Settings are taken from config.mk by their section headings. Input paths are hashed from
+# the repository's root, so that a checkout in another folder keeps the stamps of a build folder it takes over.
 CONFIG_SECTION = awk -v want="$(1)" 'BEGIN { n = split(want, names, ",") } \
 	/^\# [A-Z][A-Z ]*$$/ { keep = 0; for (i = 1; i <= n; i++) if (substr($$0, 3) == names[i]) keep = 1 } keep' $(FLOW_DIR)/config.mk
 define content_stamp
 @mkdir -p $(STAMP_DIR)
-@{ echo "$(2)"; cat $(2); $(call CONFIG_SECTION,$(3)); } | sha256sum > $(STAMP_DIR)/$(1).new
+@{ echo "$(subst $(LEG_ROOT)/,,$(2))"; cat $(2); $(call CONFIG_SECTION,$(3)); } | sha256sum > $(STAMP_DIR)/$(1).new
 @if cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha; then rm $(STAMP_DIR)/$(1).new; \
 	else mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha; echo "stage $(1): inputs changed"; fi
 endef
