@@ -303,7 +303,8 @@ of ``make signoff`` passed, 10 of 10: floorplan and scan targets, SLVT 3.27%, no
 through 16 chains (15,644 flops), four-state reset on the final netlist, clock report (``axi_clk`` 13.8 ps
 after ``clk`` at the crossing at SS, -6.2 ps at FF, crossing hold at least 15.1 ps), drop per rail, and the
 self-tests of the floorplan, scan and reset checks. This is not a
-release: release 1.1 needs the record and release runs of all three configurations on one fresh clone.
+release: release 1.1 needs the record and release runs of all three configurations on one fresh clone. Those
+runs, DS2 and DS3, are in runs/release.rst, section Release 1.1.
 
 Clock estimate error
 --------------------

@@ -1,5 +1,5 @@
-Sign-off of the frozen and ECO builds
-=====================================
+Sign-off of the frozen, ECO and derivative builds
+=================================================
 
 These runs sign off the layout rebuilt after the hold-repair fix (runs/hold_repair.rst) on the kit as installed,
 and its kit-update ECO on the updated views. Every layout here was built by make from a clean build folder.
@@ -189,10 +189,84 @@ seed 13    63       0           48,372
 The three draws may overlap, so they cover at most 189 of the 315 windows. The rest of the die was not judged by
 the deck.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the four-lane derivative (runs/derivative_layout.rst) and changes neither the frozen build nor
+the ECO. Both record and release runs used one fresh clone of commit bbb05b6 with an empty build folder, at a
+fixed thread count (eight for the flow, four for each sign-off).
+
+- S9, E5 and DS2, the record: ``make signoff`` (``--record``) built the frozen layout, the updated kit views, the
+  ECO, its hand-off views, the derivative's layout and its hand-off views, and ran the command on each
+  configuration, 116 minutes in all. It gave SIGNOFF PASS for the frozen build (S9, 27 checks passed), for the
+  ECO (E5, 28 passed, ``frozen`` among them: 26 cells added, none removed, resized or moved, 53 nets rerouted)
+  and for the derivative (DS2, 27 passed, goals included). Every own check and self-test passed, 30 of 30. The
+  lock check had nothing to compare in a clone outside the project's folder. The command wrote the same figures
+  to runs/signoff.csv that commit bbb05b6 already holds, so the record needed no new commit.
+- S10, E6 and DS3, the release: ``make signoff SIGNOFF_FLAGS=--release`` in the same clone, on the same commit.
+  The command gave SIGNOFF PASS for the frozen build (S10, 28 checks passed, the record among them), the ECO
+  (E6, 29 passed, ``frozen`` and the record among them) and the derivative (DS3, 28 passed, the record among
+  them), with every figure equal to the record. No stage reran, since the stamps are by content. Every own
+  check and self-test passed again, 30 of 30, in one uninterrupted ``make signoff`` (112 minutes).
+
+The frozen build's netlist, DEF and extraction are byte for byte those of release 1.0, and the ECO's DEF that
+of release 1.0.1 (md5 compared on the clone).
+
+==================================  ==================  ==================  ==================
+figure                              S9 (frozen)         E5 (ECO)            DS2 (derivative)
+==================================  ==================  ==================  ==================
+setup ``func`` at SS (ps)           +63.9               +59.3               +53.1
+hold at FF (ps)                     +11.5               +13.6               +8.5
+setup ``shift`` at SS (ps)          +647.5              +646.1              +664.4
+clock skew, port skew (ps)          24.6, 12.1          25.6, 12.9          24.6, 7.3
+power, workload activity (mW)       43.6                43.8                58.8
+static drop                         1.79% (12.5 mV)     1.79% (12.5 mV)     1.94% (13.6 mV)
+utilization                         59.3%               59.3%               58.8%
+placed instances                    78,358              78,384              86,429
+DRC violations (default draw)       0 (63 windows)      0 (63 windows)      0 (78 windows)
+die area (um2)                      30,560.7            30,560.7            37,788.7
+evaluations per 1,000 cycles        970                 970                 972
+grant latency (cycles)              14                  14                  13
+mutants caught, all / control       30/30, 17/20        30/30, 17/20        29/30, 18/20
+==================================  ==================  ==================  ==================
+
+DRC of the derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+DS2 judged the default draw of 78 of the derivative's 390 windows. Four more draws ran on the same GDS, each with
+``signoff run signoff/leg_matcher_4lane.toml --only drc --seed N`` and its own output folder:
+
+=========  =======  ==========  ============================
+draw       windows  violations  markers of the stock rules
+=========  =======  ==========  ============================
+DS2        78       0           110,654
+seed 2     78       0           108,837
+seed 3     78       0           109,983
+seed 4     78       0           108,204
+seed 5     78       0           109,185
+=========  =======  ==========  ============================
+
+The draws may overlap, so they judged at most all 390 windows, and how many they judged was not counted.
+
+Excerpts of the release runs::
+
+    SIGNOFF PASS leg_matcher: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leg_matcher_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    figures: bench_evals_per_kcycle=972 bench_grant_latency_cycles=13 bench_cycles=13464 synth_cells=74633
+      die_area_um2=37789 ... power_mw=58.772 setup_slack_ns=0.053057 hold_slack_ns=0.008505
+    SIGNOFF PASS leg_matcher_4lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    checks: 30 passed, 0 failed
+
+The commits after bbb05b6 add the clock estimate comparison (``make clock-error``), hash the stages' input paths
+from the repository's root, and update the records. With the new stamps, a fresh clone built the frozen, ECO and
+derivative layouts again with the same DEF files (md5 compared), and a clone in another folder given a copy of
+that build folder reran no stage.
+
 Not checked
 -----------
 
-- The deck judged three draws of 63 windows each on the frozen layout and on the ECO's.
+- The deck judged three draws of 63 windows each on the frozen layout and on the ECO's, and five of 78 on the
+  derivative's.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates.
 - Sign-off's RTL check rests one compare point, ``u_eval_sum.passed``, on random cycles, not a proof.
 - Power and drop use the workload's activity from the bench, which is not the chip's traffic.

@@ -48,6 +48,12 @@ Q9     4       placement    -36.6      -57.1     n/a       0         n/a       7
 Q9     4       final        +45.9      0         +8.9      0         0         74.6k  19,053       `derivative_layout`_
 Q9     4       sign-off     +53.1      0         +8.5      0         0         74.6k  19,053       `derivative_layout`_
 DS1    4       whole        +53.1      0         +8.5      n/a       0         74.6k  19,053       `derivative_layout`_
+S9     2       whole        +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+E5     2       whole, ECO   +59.3      0         +13.6     n/a       0         68.1k  15,328       `release`_
+DS2    4       whole        +53.1      0         +8.5      n/a       0         74.6k  19,053       `release`_
+S10    2       release      +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+E6     2       release ECO  +59.3      0         +13.6     n/a       0         68.1k  15,328       `release`_
+DS3    4       release      +53.1      0         +8.5      n/a       0         74.6k  19,053       `release`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own

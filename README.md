@@ -18,13 +18,13 @@ runs/leg_matcher_eco.png.
 
 The frozen build is the layout that make builds from the frozen RTL on the kit as installed. The ECO build is
 that layout after the kit update (banned cells, wire capacitance +12% on M1 to M5 and +6% on M6 and M7), on the
-updated views. Their columns come from runs S7 and E3, the whole sign-off with `--record` on a fresh clone of
-commit c00d140 built by make from an empty build folder, and from the own checks of the same `make signoff`
-(runs/release.rst). The derivative's column comes from run DS1, the whole sign-off with `--record` of the derivative's
-layout Q9 on a fresh clone of commit d192827, and from the own checks on the same clone
-(runs/derivative_layout.rst). DS1 gave SIGNOFF PASS, goals included; release 1.1 has not been made yet.
+updated views. The derivative is the same RTL at four lanes, laid out on the updated kit. The columns come from
+runs S9, E5 and DS2, the whole sign-off of each configuration with `--record` on a fresh clone of commit bbb05b6
+built by make from an empty build folder, and from the own checks of the same `make signoff` (runs/release.rst,
+section Release 1.1). All three gave SIGNOFF PASS, goals included, and the release runs on the same clone
+repeated them against the record.
 
-| target | limit | frozen build (S7) | ECO build (E3) | derivative (DS1) |
+| target | limit | frozen build (S9) | ECO build (E5) | derivative (DS2) |
 | --- | --- | --- | --- | --- |
 | core clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1,111 ps | +63.9 ps | +59.3 ps | +53.1 ps |
 | hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +11.5 ps | +13.6 ps | +8.5 ps |
@@ -40,13 +40,13 @@ layout Q9 on a fresh clone of commit d192827, and from the own checks on the sam
 | ECO headroom: setup at SS, hold at FF, density | 40 ps, 10 ps, under 70% | 63.9 ps, 11.5 ps, 59.3% | n/a | n/a (no ECO) |
 | outline (die area goal) | 30,561 um2; 37,789 um2 at four lanes | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen | 37,788.7 um2 |
 
-Release 1.0.1 is commit 4b419d4: on a fresh clone built by make from an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the frozen build (run S8) and for the ECO build (run E4), each
-against the committed record. Its own checks stopped on a full disk of the machine and were run again in the same
-clone, where all 17 passed (runs/release.rst). It adds to
-release 1.0 (commit 11ec825) a hold pass at the inputs in the ECO, so that the hand-off views, which have no port
-driver, meet hold at every corner (runs/handoff_timing.rst), and clock reports and integration notes that give
-both trees at every corner on the routed database. The frozen build is byte for byte that of release 1.0.
+Release 1.1 is commit bbb05b6. On one fresh clone built by make from an empty build folder, `make signoff`
+recorded runs S9, E5 and DS2 (SIGNOFF PASS on all three, figures equal to the committed record), and `make
+signoff SIGNOFF_FLAGS=--release` then gave SIGNOFF PASS for the frozen build (S10), the ECO build (E6) and the
+derivative (DS3) against the record, with every own check and self-test passing, 30 of 30 (runs/release.rst).
+It adds the four-lane derivative to release 1.0.1 (commit 4b419d4), whose frozen and ECO builds it keeps byte for
+byte. The later commits add the clock estimate comparison and path-independent stage stamps, and update the
+records.
 
 ## Repository
 
@@ -80,6 +80,7 @@ reruns when the content of its inputs changes.
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, against the committed record |
 | `make model` | the protocol models, outside CI (`make model-faults` shows each fix's counterexample) |
 | `make size-by-unit` | the cells and registers of each unit, from a synthesis with every module kept |
+| `make clock-error`, `make clock-error-4lane` | the clock tree step's estimate of `clk` at the crossing against the extraction, step by step |
 
 `make test` runs these steps:
 
@@ -123,8 +124,6 @@ for byte as before.
 
 ## Open
 
-- Release 1.1 has not been made: the derivative passed its whole sign-off (DS1), but the record and release runs
-  of all three configurations on one fresh clone are still to come.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates in every build.
 - The instance count, 68,132 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
   plan shows where the estimate was short.
@@ -133,9 +132,13 @@ for byte as before.
   (section Surviving mutants). The test that kills the seed-2 mutant 104 rests on one collision in the bench's
   timing.
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
-- The DRC deck judges 63 of the 315 windows a draw: three draws on the frozen layout and three on the ECO's.
-- Routed `clk` in the derivative still arrives about 11 ps before the tree builder's estimate at SS after the
-  trunk layers were named; that half of the error is not traced.
+- The DRC deck judges a fifth of the die's windows a draw: three draws on the frozen layout, three on the ECO's
+  and five on the derivative's, all clean, which may overlap.
+- Routed `clk` arrives before the tree builder's estimate at the crossing (12.0 ps at SS in the derivative, 25.2 ps
+  in the frozen block), mostly because the estimate gives clock wires more capacitance per micron than
+  extraction does (`make clock-error-4lane`, runs/derivative_layout.rst). The `axi_clk` balance is therefore off
+  by that much after routing (13.8 ps at SS in the derivative), and 1.6 ps of the derivative's error is not
+  traced. Pricing clock wire at its extracted capacitance would change the signed-off clock trees.
 - The derivative's routing margin is thin: the slot vectors' prefix networks still crowd the rows under the limit
   macro (95% of what fits at the tightest spot).
 - Sign-off's extraction grounds a coupling piece under 0.1 fF on one of its two nets only, so a per-net comparison
