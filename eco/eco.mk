@@ -10,7 +10,7 @@ KIT_DIR ?= $(LEG_ROOT)/build/kit_update
 ECO_FROZEN_DB = $(RESULTS_DIR)/6_final.odb
 ECO_FROZEN_SPEF = $(RESULTS_DIR)/6_final.spef
 ECO_FROZEN_TARGETS ?= $(FINAL_DIR)/leg_matcher.def
-ECO_KIT_TARGET ?= kit-update
+ECO_KIT_TARGET ?= $(KIT_LOG)
 # The cells' Liberty comes from the kit update, under the kit's file names; the macros' stays the platform's.
 KIT_LIB = $(foreach file,$(1),$(if $(findstring fakeram,$(notdir $(file))),$(file),$(KIT_DIR)/lib/$(notdir $(file))))
 ECO_SLOW_LIBS = $(call KIT_LIB,$(SLOW_LIBS))

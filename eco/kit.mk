@@ -13,11 +13,34 @@ KIT_UPDATE = $(PYTHON) $(LEG_ROOT)/eco/kit_update.py --platform $(KIT_PLATFORM) 
 KIT_CHECK = $(PYTHON) $(LEG_ROOT)/eco/check_kit_update.py --platform $(KIT_PLATFORM) --layer-rc $(LEG_ROOT)/flow/layer_rc.tcl \
 	--vt $(KIT_VTS)
 
-.PHONY: kit-update check-kit-update check-kit-update-selftest
+.PHONY: kit-stamps kit-update check-kit-update check-kit-update-selftest
+kit-stamps:
 
-kit-update:
+# CONTENT STAMP
+# As in the flow, the kit is made again only when the content of what its script reads changes: the platform's
+# files, the script and its module, the flow's layer RC and the flavours. The Liberty list comes from the script.
+KIT_LIBERTY = $(shell cd $(LEG_ROOT)/eco && $(PYTHON) -B -c 'import kit_update; \
+	print(" ".join(kit_update.kit_liberty_files("$(KIT_PLATFORM)", "$(KIT_VTS)".split())))')
+KIT_INPUTS = $(KIT_PLATFORM)/config.mk $(KIT_LIBERTY) $(KIT_PLATFORM)/setRC.tcl $(wildcard $(KIT_PLATFORM)/lef/*_tech_*.lef) \
+	$(KIT_PLATFORM)/rcx_patterns.rules $(addprefix $(LEG_ROOT)/,eco/kit_update.py eco/liberty.py flow/layer_rc.tcl)
+KIT_STAMP = $(KIT_DIR).sha
+KIT_LOG = $(KIT_DIR)/kit_update.log
+
+# Each make hashes into a file of its own, so that two makes in one checkout can check the stamp at once.
+$(KIT_STAMP): kit-stamps
+	@mkdir -p $(@D)
+	@set -o pipefail; new=$@.$$$$; \
+	{ echo "$(subst $(LEG_ROOT)/,,$(KIT_INPUTS))"; cat $(KIT_INPUTS); echo "$(KIT_VTS)"; } | sha256sum > $$new \
+		|| { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "kit update: inputs changed"; fi
+
+# KIT VIEWS
+# The log stands for the whole folder, and make deletes it when the script fails.
+$(KIT_LOG): $(KIT_STAMP)
 	rm -rf $(KIT_DIR) && mkdir -p $(KIT_DIR)
-	$(KIT_UPDATE) --out $(KIT_DIR) | tee $(KIT_DIR)/kit_update.log
+	set -o pipefail; $(KIT_UPDATE) --out $(KIT_DIR) | tee $@
+
+kit-update: $(KIT_LOG)
 
 check-kit-update:
 	$(KIT_CHECK) --kit-dir $(KIT_DIR)
