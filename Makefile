@@ -7,7 +7,8 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/leg_matcher.toml
 ECO_CONFIG := signoff/leg_matcher_eco.toml
-DERIVATIVE_CONFIG_TOML := signoff/leg_matcher_4lane.toml
+DERIVATIVE_CONFIG_TOML = signoff/$(DERIVATIVE_LEVEL).toml
+GRADE := leg_matcher_4lane_1g
 THREADS ?= 8
 
 include flow/flow.mk
@@ -18,8 +19,18 @@ include eco/eco.mk
 include scripts/pictures.mk
 include flow/derivative.mk
 include flow/clock_error.mk
+include scripts/macro_derates.mk
 
 .PHONY: all handoff test ci ci-function ci-function-4lane ci-early signoff signoff-command signoff-eco-command bench check-reset check-reset-selftest
+
+# 1.0 GHZ GRADE
+# Each target of the four-lane derivative, NAME-4lane, runs for the grade as NAME-1g.
+GRADE_MAKE = $(MAKE) --no-print-directory DERIVATIVE_LEVEL=$(GRADE)
+%-1g:
+	$(GRADE_MAKE) $*-4lane
+
+signoff-1g-command:
+	$(GRADE_MAKE) signoff-4lane-command
 
 # FUNCTION
 bench:

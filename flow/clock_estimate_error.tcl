@@ -8,9 +8,9 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
     set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 }
-set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
+if {![info exists ::env(LEG_MATCHER_CONSTRAINTS)]} { set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints }
 set ::clock_tree_built 1
-read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_func.sdc
+read_sdc $::env(LEG_MATCHER_CONSTRAINTS)/leg_matcher_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(LEG_ROOT)/flow/clock_nets.tcl
 set block [ord::get_db_block]

@@ -1,17 +1,28 @@
 # The block's scripts with the derivative's settings, plan and grid, on the updated kit. This file uses the
 # variables of flow.mk, kit.mk and eco.mk, so it is included after them.
+# The 1.0 GHz grade is the same top cell at its own level: make DERIVATIVE_LEVEL=leg_matcher_4lane_1g, with its
+# own settings, constraints, design file and build folder on the derivative's plan and grid.
 DERIVATIVE := leg_matcher_4lane
-DERIVATIVE_CONFIG := $(FLOW_DIR)/$(DERIVATIVE)/config.mk
+DERIVATIVE_LEVEL ?= $(DERIVATIVE)
+DERIVATIVE_BASE_CONFIG := $(FLOW_DIR)/$(DERIVATIVE)/config.mk
+DERIVATIVE_CONFIG := $(FLOW_DIR)/$(DERIVATIVE_LEVEL)/config.mk
 DERIVATIVE_PLAN := $(FLOW_DIR)/$(DERIVATIVE)/plan.tcl
 DERIVATIVE_PDN := $(FLOW_DIR)/$(DERIVATIVE)/pdn.tcl
-DERIVATIVE_BUILD := $(LEG_ROOT)/build/$(DERIVATIVE)
+DERIVATIVE_BUILD := $(LEG_ROOT)/build/$(DERIVATIVE_LEVEL)
 DERIVATIVE_SYNTH := $(DERIVATIVE_BUILD)/synth
 DERIVATIVE_STAMPS := $(DERIVATIVE_BUILD)/stamps
 DERIVATIVE_LAYOUT := $(DERIVATIVE_BUILD)/layout
 DERIVATIVE_RESULTS := $(DERIVATIVE_LAYOUT)/results/asap7/$(DERIVATIVE)/base
 DERIVATIVE_FINAL := $(DERIVATIVE_BUILD)/final
 DERIVATIVE_PLACED_DEF := $(DERIVATIVE_RESULTS)/3_place.def
-DERIVATIVE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEG_ROOT)/design_4lane.json"))["files"]))')
+DERIVATIVE_DESIGN := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),design_4lane.json,design_4lane_1g.json)
+DERIVATIVE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEG_ROOT)/$(DERIVATIVE_DESIGN)"))["files"]))')
+
+# CONSTRAINTS
+DERIVATIVE_CONSTRAINTS := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),$(LEG_ROOT)/constraints,$(LEG_ROOT)/constraints/$(DERIVATIVE_LEVEL))
+DERIVATIVE_SDCS := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),$(CONSTRAINTS),$(addprefix $(DERIVATIVE_CONSTRAINTS)/,\
+	leg_matcher_flow.sdc leg_matcher_func.sdc macro_derates.sdc))
+DERIVATIVE_MODE_SDCS := $(addprefix $(DERIVATIVE_CONSTRAINTS)/,leg_matcher_flow.sdc leg_matcher_func.sdc leg_matcher_shift.sdc)
 
 # LIBRARIES
 # The cells' Liberty of the kit update, the macros' of the platform.
@@ -19,30 +30,31 @@ DERIVATIVE_SLOW_LIBS = $(call KIT_LIB,$(SLOW_LIBS))
 DERIVATIVE_TYPICAL_LIBS = $(call KIT_LIB,$(TYPICAL_LIBS))
 DERIVATIVE_FAST_LIBS = $(call KIT_LIB,$(FAST_LIBS))
 DERIVATIVE_LAYER_RC = $(KIT_DIR)/layer_rc.tcl
-DERIVATIVE_KIT_TARGET ?= kit-update
+DERIVATIVE_KIT_TARGET ?= $(KIT_LOG)
 
 DERIVATIVE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DERIVATIVE_CONFIG) \
 	WORK_HOME=$(DERIVATIVE_LAYOUT) LEG_ROOT=$(LEG_ROOT) KIT_DIR=$(KIT_DIR)
 
 # CONTENT STAMPS
 # As in the block's flow, from the block's settings and the derivative's, section by section.
-DERIVATIVE_SECTION = $(subst $(FLOW_DIR)/config.mk,$(DERIVATIVE_CONFIG),$(call CONFIG_SECTION,$(1)))
+DERIVATIVE_SECTION = $(subst $(FLOW_DIR)/config.mk,$(DERIVATIVE_BASE_CONFIG),$(call CONFIG_SECTION,$(1)))
+LEVEL_SECTION = $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),true,$(subst $(FLOW_DIR)/config.mk,$(DERIVATIVE_CONFIG),$(call CONFIG_SECTION,$(1))))
 define derivative_stamp
 @mkdir -p $(DERIVATIVE_STAMPS)
-@{ echo "$(subst $(LEG_ROOT)/,,$(2))"; cat $(2); $(call CONFIG_SECTION,$(3)); $(call DERIVATIVE_SECTION,$(3)); } | sha256sum > $(DERIVATIVE_STAMPS)/$(1).new
+@{ echo "$(subst $(LEG_ROOT)/,,$(2))"; cat $(2); $(call CONFIG_SECTION,$(3)); $(call DERIVATIVE_SECTION,$(3)); $(call LEVEL_SECTION,$(3)); } | sha256sum > $(DERIVATIVE_STAMPS)/$(1).new
 @if cmp -s $(DERIVATIVE_STAMPS)/$(1).new $(DERIVATIVE_STAMPS)/$(1).sha; then rm $(DERIVATIVE_STAMPS)/$(1).new; \
-	else mv $(DERIVATIVE_STAMPS)/$(1).new $(DERIVATIVE_STAMPS)/$(1).sha; echo "stage $(1) of $(DERIVATIVE): inputs changed"; fi
+	else mv $(DERIVATIVE_STAMPS)/$(1).new $(DERIVATIVE_STAMPS)/$(1).sha; echo "stage $(1) of $(DERIVATIVE_LEVEL): inputs changed"; fi
 endef
 
 .PHONY: derivative-stamps synth-4lane floorplan-4lane place-gp-4lane place-4lane cts-4lane grt-4lane route-4lane \
 	final-4lane gds-4lane ci-flow-4lane check-floorplan-4lane report-place-4lane ir-drop-4lane report-clocks-4lane \
-	report-final-4lane flow-image-4lane check-slvt-4lane check-banned-4lane check-scan-4lane ci-early-4lane \
+	report-final-4lane endpoints-4lane flow-image-4lane check-slvt-4lane check-banned-4lane check-scan-4lane ci-early-4lane \
 	signoff-4lane-command handoff-4lane equiv-4lane check-reset-4lane check-reset-4lane-selftest \
 	check-scan-4lane-selftest check-floorplan-4lane-selftest
 derivative-stamps:
 
 $(DERIVATIVE_STAMPS)/synth.sha: derivative-stamps $(DERIVATIVE_KIT_TARGET)
-	$(call derivative_stamp,synth,$(DERIVATIVE_RTL) $(LEG_ROOT)/design_4lane.json $(SYNTH_SCRIPT) $(CONSTRAINTS) \
+	$(call derivative_stamp,synth,$(DERIVATIVE_RTL) $(LEG_ROOT)/$(DERIVATIVE_DESIGN) $(SYNTH_SCRIPT) $(DERIVATIVE_SDCS) \
 		$(LEG_ROOT)/tools/tools.mk $(DERIVATIVE_SLOW_LIBS))
 
 $(DERIVATIVE_STAMPS)/floorplan.sha: $(DERIVATIVE_STAMPS)/synth.sha derivative-stamps
@@ -71,10 +83,10 @@ $(DERIVATIVE_STAMPS)/final.sha: $(DERIVATIVE_STAMPS)/route.sha derivative-stamps
 synth-4lane: $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v
 
 $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v: $(DERIVATIVE_STAMPS)/synth.sha
-	@test -n "$(DERIVATIVE_RTL)" || { echo "design_4lane.json lists no RTL files"; exit 1; }
+	@test -n "$(DERIVATIVE_RTL)" || { echo "$(DERIVATIVE_DESIGN) lists no RTL files"; exit 1; }
 	rm -rf $(DERIVATIVE_SYNTH) && mkdir -p $(DERIVATIVE_SYNTH)
 	SYNTH_TOP=$(DERIVATIVE) SYNTH_LIBS="$(DERIVATIVE_SLOW_LIBS)" $(SYNTH_RUN) $(DERIVATIVE_SYNTH) \
-		$(LEG_ROOT)/constraints/leg_matcher_flow.sdc $(DERIVATIVE_RTL) > $(DERIVATIVE_SYNTH)/synth.log 2>&1 \
+		$(DERIVATIVE_CONSTRAINTS)/leg_matcher_flow.sdc $(DERIVATIVE_RTL) > $(DERIVATIVE_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(DERIVATIVE_SYNTH)/synth.log; exit 1; }
 	grep -E "$(SYNTH_SUMMARY)" $(DERIVATIVE_SYNTH)/synth.log || true
 
@@ -84,7 +96,7 @@ floorplan-4lane: $(DERIVATIVE_RESULTS)/2_floorplan.def
 $(DERIVATIVE_RESULTS)/2_floorplan.def: $(DERIVATIVE_STAMPS)/floorplan.sha $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v
 	mkdir -p $(DERIVATIVE_RESULTS)
 	cp $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v $(DERIVATIVE_RESULTS)/1_2_yosys.v
-	cp $(LEG_ROOT)/constraints/leg_matcher_flow.sdc $(DERIVATIVE_RESULTS)/1_2_yosys.sdc
+	cp $(DERIVATIVE_CONSTRAINTS)/leg_matcher_flow.sdc $(DERIVATIVE_RESULTS)/1_2_yosys.sdc
 	$(DERIVATIVE_FLOW) do-1_synth do-floorplan
 	STAGE_DB=$(DERIVATIVE_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(PNR_RUN) $(FLOW_DIR)/write_def.tcl
 
@@ -97,8 +109,13 @@ $(DERIVATIVE_RESULTS)/3_3_place_gp.def: $(DERIVATIVE_STAMPS)/place_gp.sha $(DERI
 
 place-4lane: $(DERIVATIVE_PLACED_DEF)
 
+# A level with POST_PLACE_REPAIR = 1 repairs setup on the legal placement before the clock tree.
+DERIVATIVE_PLACE_REPAIR := $(filter 1,$(lastword $(shell sed -n 's/^export POST_PLACE_REPAIR = //p' $(DERIVATIVE_BASE_CONFIG) \
+	$(DERIVATIVE_CONFIG))))
 $(DERIVATIVE_PLACED_DEF): $(DERIVATIVE_STAMPS)/place.sha $(DERIVATIVE_RESULTS)/3_3_place_gp.def
 	$(DERIVATIVE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(if $(DERIVATIVE_PLACE_REPAIR),$(DERIVATIVE_FLOW) do-3_6_place_repair_timing \
+		&& cp $(DERIVATIVE_RESULTS)/3_6_place_repair_timing.odb $(DERIVATIVE_RESULTS)/3_place.odb)
 	STAGE_DB=$(DERIVATIVE_RESULTS)/3_place.odb STAGE_DEF=$@ $(PNR_RUN) $(FLOW_DIR)/write_def.tcl
 
 # CI FLOW AND FLOORPLAN CHECK
@@ -106,7 +123,7 @@ $(DERIVATIVE_PLACED_DEF): $(DERIVATIVE_STAMPS)/place.sha $(DERIVATIVE_RESULTS)/3
 DERIVATIVE_FLOORPLAN_CHECK = $(PYTHON) $(LEG_ROOT)/scripts/check_floorplan.py --def $(DERIVATIVE_PLACED_DEF) \
 	--settings $(FLOW_DIR)/config.mk --settings $(DERIVATIVE_CONFIG) --plan $(DERIVATIVE_PLAN) --stage place
 ci-flow-4lane: $(DERIVATIVE_PLACED_DEF)
-	@for sdc in $(MODE_SDCS); do \
+	@for sdc in $(DERIVATIVE_MODE_SDCS); do \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(DERIVATIVE_RESULTS)/3_place.odb CHECK_SDC=$$sdc \
 			CHECK_LIBS="$(DERIVATIVE_SLOW_LIBS)" $(PNR_RUN) $(FLOW_DIR)/ci_checks.tcl \
 			> $(DERIVATIVE_BUILD)/ci_checks_$$(basename $$sdc .sdc).log 2>&1; \
@@ -129,7 +146,7 @@ check-floorplan-4lane-selftest:
 	grep -q "CHECK FLOORPLAN FAIL: 1 faults" $(DERIVATIVE_BUILD)/floorplan_selftest.log
 
 ci-early-4lane: $(DERIVATIVE_PLACED_DEF)
-	signoff run signoff/$(DERIVATIVE).toml -j $(THREADS) --early $(DERIVATIVE_PLACED_DEF) --out $(BUILD)/ci/early_4lane
+	signoff run signoff/$(DERIVATIVE_LEVEL).toml -j $(THREADS) --early $(DERIVATIVE_PLACED_DEF) --out $(BUILD)/ci/early_4lane
 
 # EQUIVALENCE
 # The placed netlist against the derivative's RTL, as for the block: in the real build folder, inputs one below.
@@ -185,7 +202,8 @@ gds-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).gds
 
 # PLACED REPORTS
 report-place-4lane: $(DERIVATIVE_PLACED_DEF)
-	STAGE_DB=$(DERIVATIVE_RESULTS)/3_place.odb CHECK_SDC=$(LEG_ROOT)/constraints/leg_matcher_flow.sdc \
+	STAGE_DB=$(DERIVATIVE_RESULTS)/3_place.odb CHECK_SDC=$(DERIVATIVE_CONSTRAINTS)/leg_matcher_flow.sdc \
+		LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) \
 		CHECK_LIBS="$(DERIVATIVE_SLOW_LIBS)" LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) LEG_ROOT=$(LEG_ROOT) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CONGESTION_REPORT=$(DERIVATIVE_BUILD)/congestion.rpt \
 		$(PNR_RUN) $(FLOW_DIR)/report_place.tcl > $(DERIVATIVE_BUILD)/report_place.log 2>&1
@@ -196,7 +214,7 @@ report-place-4lane: $(DERIVATIVE_PLACED_DEF)
 DERIVATIVE_IR_STAGE ?= 3_place
 ir-drop-4lane: $(DERIVATIVE_PLACED_DEF)
 	STAGE_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_IR_STAGE).odb LEG_ROOT=$(LEG_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		IR_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" IR_DIR=$(DERIVATIVE_BUILD)/ir_drop LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) \
+		LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) IR_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" IR_DIR=$(DERIVATIVE_BUILD)/ir_drop LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) \
 		$(PNR_RUN) $(FLOW_DIR)/ir_drop.tcl > $(DERIVATIVE_BUILD)/ir_drop.log 2>&1 \
 		|| { tail -20 $(DERIVATIVE_BUILD)/ir_drop.log; exit 1; }
 	grep "^IR" $(DERIVATIVE_BUILD)/ir_drop.log
@@ -204,10 +222,11 @@ ir-drop-4lane: $(DERIVATIVE_PLACED_DEF)
 # CLOCK REPORT
 # CLOCK_STAGE 4_cts gives the tree builder's estimate, on the layers that its settings price the trunks by.
 DERIVATIVE_CLOCK_STAGE ?= 6_final
-DERIVATIVE_TRUNK_LAYERS := $(shell sed -n 's/^export CLOCK_TRUNK_LAYERS = //p' $(DERIVATIVE_CONFIG))
+DERIVATIVE_TRUNK_LAYERS := $(lastword $(shell sed -n 's/^export CLOCK_TRUNK_LAYERS = //p' $(DERIVATIVE_BASE_CONFIG) $(DERIVATIVE_CONFIG)))
 report-clocks-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).def
 	STAGE_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).odb \
 		STAGE_SPEF=$(wildcard $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).spef) LEG_ROOT=$(LEG_ROOT) \
+		LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
 		TYPICAL_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" \
 		LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) CLOCK_TRUNK_LAYERS=$(DERIVATIVE_TRUNK_LAYERS) \
@@ -220,7 +239,7 @@ report-clocks-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).def
 report-final-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
 	@for sdc in leg_matcher_func leg_matcher_shift; do \
 		STAGE_DB=$(DERIVATIVE_RESULTS)/6_final.odb STAGE_SPEF=$(DERIVATIVE_RESULTS)/6_final.spef \
-			MODE_SDC=$(LEG_ROOT)/constraints/$$sdc.sdc LEG_ROOT=$(LEG_ROOT) SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
+			MODE_SDC=$(DERIVATIVE_CONSTRAINTS)/$$sdc.sdc LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) LEG_ROOT=$(LEG_ROOT) SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
 			FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" $(PNR_RUN) $(FLOW_DIR)/report_final.tcl \
 			> $(DERIVATIVE_BUILD)/final_$$sdc.log 2>&1 || { tail -20 $(DERIVATIVE_BUILD)/final_$$sdc.log; exit 1; }; \
 		grep "^SLACK" $(DERIVATIVE_BUILD)/final_$$sdc.log; \
@@ -249,7 +268,7 @@ check-scan-4lane-selftest: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
 
 # FOUR-STATE RESET
 # The RTL at four lanes and the final netlist, with the bench on the derivative's top.
-DERIVATIVE_XCHECK = $(PYTHON) $(LEG_ROOT)/scripts/reset_xcheck.py --design $(LEG_ROOT)/design_4lane.json \
+DERIVATIVE_XCHECK = $(PYTHON) $(LEG_ROOT)/scripts/reset_xcheck.py --design $(LEG_ROOT)/$(DERIVATIVE_DESIGN) \
 	--cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --simulate "$(SIM_RTL_RUN)"
 check-reset-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def
 	$(DERIVATIVE_XCHECK) --work $(DERIVATIVE_BUILD)/xcheck/rtl
@@ -273,7 +292,7 @@ flow-image-4lane:
 # The block's view scripts on the routed database, with the updated Liberty and the raised extraction rules, each
 # corner in a session of its own and every file under the derivative's name.
 DERIVATIVE_HANDOFF := $(DERIVATIVE_BUILD)/handoff
-DERIVATIVE_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEG_ROOT=$(LEG_ROOT) STAGE_DB=$(DERIVATIVE_RESULTS)/6_final.odb \
+DERIVATIVE_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEG_ROOT=$(LEG_ROOT) LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) STAGE_DB=$(DERIVATIVE_RESULTS)/6_final.odb \
 	VIEW_RULES=$(KIT_DIR)/rcx_patterns.rules VIEW_DIR=$(DERIVATIVE_HANDOFF) VIEW_NAME=$(DERIVATIVE) $(PNR_RUN)
 handoff-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def $(DERIVATIVE_FINAL)/$(DERIVATIVE).gds
 	rm -rf $(DERIVATIVE_HANDOFF) && mkdir -p $(DERIVATIVE_HANDOFF)
@@ -293,4 +312,16 @@ handoff-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def $(DERIVATIVE_FINAL)/$(DERIV
 
 # SIGN-OFF
 signoff-4lane-command:
-	signoff run signoff/$(DERIVATIVE).toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DERIVATIVE_LEVEL).toml -j 4 $(SIGNOFF_FLAGS)
+
+# ENDPOINTS BY UNIT
+# Setup endpoints at SS below 0 and below 5% of the period, by unit, on the placed or clock-tree database.
+DERIVATIVE_ENDPOINT_STAGE ?= 3_place
+endpoints-4lane:
+	STAGE_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_ENDPOINT_STAGE).odb CHECK_SDC=$(DERIVATIVE_CONSTRAINTS)/leg_matcher_func.sdc \
+		LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) CHECK_LIBS="$(DERIVATIVE_SLOW_LIBS)" LEG_ROOT=$(LEG_ROOT) \
+		LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) SLACK_BOUND=-50 \
+		CLOCK_BUILT=$(if $(filter 3_%,$(DERIVATIVE_ENDPOINT_STAGE)),0,1) $(PNR_RUN) $(FLOW_DIR)/endpoint_units.tcl \
+		> $(DERIVATIVE_BUILD)/endpoints_$(DERIVATIVE_ENDPOINT_STAGE).log 2>&1 \
+		|| { tail -20 $(DERIVATIVE_BUILD)/endpoints_$(DERIVATIVE_ENDPOINT_STAGE).log; exit 1; }
+	grep "^ENDPOINTS" $(DERIVATIVE_BUILD)/endpoints_$(DERIVATIVE_ENDPOINT_STAGE).log

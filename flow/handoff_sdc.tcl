@@ -10,5 +10,6 @@ read_spef $folder/${name}_slow.spef
 # The port budgets count from the mean clock arrival at the port registers, so they are resolved here on the
 # routed tree and written out as plain numbers.
 set ::clock_tree_built 1
-read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_$mode.sdc
+if {![info exists ::env(LEG_MATCHER_CONSTRAINTS)]} { set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints }
+read_sdc $::env(LEG_MATCHER_CONSTRAINTS)/leg_matcher_$mode.sdc
 write_sdc $folder/${name}_$mode.sdc

@@ -14,9 +14,9 @@ write_spef $folder/${name}_$corner.spef
 # The wires are read first, as in sign-off, because the port budgets take the register nearest the mean clock
 # arrival when the constraints are read; on unextracted wires another register was taken, 3 ps off at SS.
 read_spef $folder/${name}_$corner.spef
-set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
+if {![info exists ::env(LEG_MATCHER_CONSTRAINTS)]} { set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints }
 set ::clock_tree_built 1
-read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_views.sdc
+read_sdc $::env(LEG_MATCHER_CONSTRAINTS)/leg_matcher_views.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min

@@ -2,8 +2,8 @@
 foreach library $::env(IR_LIBS) { read_liberty $library }
 read_db $::env(STAGE_DB)
 source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(LEG_ROOT)/flow/layer_rc.tcl"}]
-set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
-read_sdc $::env(LEG_ROOT)/constraints/leg_matcher_func.sdc
+if {![info exists ::env(LEG_MATCHER_CONSTRAINTS)]} { set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints }
+read_sdc $::env(LEG_MATCHER_CONSTRAINTS)/leg_matcher_func.sdc
 estimate_parasitics -placement
 file mkdir $::env(IR_DIR)
 

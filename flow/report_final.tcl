@@ -3,7 +3,7 @@ define_corners slow fast
 foreach library $::env(SLOW_LIBS) { read_liberty -corner slow $library }
 foreach library $::env(FAST_LIBS) { read_liberty -corner fast $library }
 read_db $::env(STAGE_DB)
-set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
+if {![info exists ::env(LEG_MATCHER_CONSTRAINTS)]} { set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints }
 set ::clock_tree_built 1
 foreach corner {slow fast} { read_spef -corner $corner $::env(STAGE_SPEF) }
 read_sdc $::env(MODE_SDC)

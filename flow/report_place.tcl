@@ -2,7 +2,7 @@
 foreach library $::env(CHECK_LIBS) { read_liberty $library }
 read_db $::env(STAGE_DB)
 source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(LEG_ROOT)/flow/layer_rc.tcl"}]
-set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints
+if {![info exists ::env(LEG_MATCHER_CONSTRAINTS)]} { set ::env(LEG_MATCHER_CONSTRAINTS) $::env(LEG_ROOT)/constraints }
 read_sdc $::env(CHECK_SDC)
 estimate_parasitics -placement
 
