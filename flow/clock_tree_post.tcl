@@ -167,13 +167,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set head [[$block findInst "scan_in_${chain}_buffer"] findITerm Y]
     # the pin behind the last flop, through any buffers that repair put before the scan_out buffer
     set tail [[$block findInst "scan_out_${chain}_buffer"] findITerm A]
+    # the last pin of that path whose buffers drive nothing else
+    set own_tail $tail
     while {1} {
         set driver ""
-        foreach iterm [[$tail getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        set loads 0
+        foreach iterm [[$tail getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads } }
         if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} break
+        set shared [expr {$loads > 1 || [info exists shared] && $shared}]
         set tail [$driver findITerm A]
         if {$tail eq "NULL"} { utl::error FLW 7043 "scan_out\[$chain\] is driven through [$driver getName]" }
+        if {!$shared} { set own_tail $tail }
     }
+    unset -nocomplain shared
     set flops {}
     set net [$head getNet]
     while {[set flop [scan_next $net]] ne ""} {
@@ -251,6 +257,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         $si connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
+    # A buffer that repair put on the old end flop's output and that also drives logic stays on that flop, so a
+    # new end flop is joined below it.
+    if {$previous ne [$tail getNet]} { set tail $own_tail }
     $tail disconnect
     $tail connect $previous
     utl::info FLW 7042 "scan chain $chain: [llength $ordered] flops over [dict size $leaves] clock leaves"
@@ -302,6 +311,12 @@ while {1} {
     estimate_parasitics -placement
 }
 utl::info FLW 7037 "$added delay buffers at the axi_clk root"
+
+# SIGNAL WIRE FIGURES
+if {[info exists ::env(CLOCK_WIRE_CAPACITANCE_SCALE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+    set_wire_rc -clock -layer M5
+}
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the registers' mean clock arrival, so the flow SDC is read again now that the

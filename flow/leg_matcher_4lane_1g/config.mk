@@ -15,3 +15,12 @@ export POST_PLACE_REPAIR = 1
 # CLOCK TREE
 # The derivative measured the flow's setup estimate 3.6 to 7.2 ps above sign-off's.
 export SETUP_SLACK_MARGIN = 8
+# The tree step prices clock trunks at the capacitance per um that extraction gave the derivative's routed M6
+# trunks, 0.152 fF/um where the estimate had 0.167, so the axi_clk balance holds after routing.
+export CLOCK_WIRE_CAPACITANCE_SCALE = 0.91
+
+# CHECKS
+# The clock report fails where axi_clk and clk part by more than 16 ps at the crossing registers at any corner,
+# or where a crossing path keeps less than the 8 ps hold margin of repair at FF.
+export CROSSING_GAP_BOUND = 16
+export CROSSING_HOLD_MARGIN = 8
