@@ -120,6 +120,32 @@ foreach corner $corners {
     }
 }
 
+# CROSSING BOUNDS
+# A build that sets CROSSING_GAP_BOUND fails where axi_clk and clk part by more at a corner, or where a crossing
+# path keeps less hold slack at the fast corner than CROSSING_HOLD_MARGIN.
+if {[info exists ::env(CROSSING_GAP_BOUND)]} {
+    set faults 0
+    foreach corner $corners {
+        set gap [expr {[dict get $means $corner axi_clk] - [dict get $means $corner clk]}]
+        if {abs($gap) > $::env(CROSSING_GAP_BOUND)} {
+            puts [format "CLOCK CHECK FAIL: axi_clk minus clk %.1f ps at %s, bound %s ps" $gap $corner $::env(CROSSING_GAP_BOUND)]
+            incr faults
+        }
+    }
+    foreach {from to} {clk axi_clk axi_clk clk} {
+        set hold [worst_crossing $from $to min fast]
+        if {$hold < $::env(CROSSING_HOLD_MARGIN)} {
+            puts [format "CLOCK CHECK FAIL: hold %.1f ps from %s to %s at fast, margin %s ps" $hold $from $to $::env(CROSSING_HOLD_MARGIN)]
+            incr faults
+        }
+    }
+    if {$faults} {
+        puts "CLOCK CHECK FAIL: $faults faults"
+        exit 1
+    }
+    puts "CLOCK CHECK PASS: gap within $::env(CROSSING_GAP_BOUND) ps at every corner, crossing hold at least $::env(CROSSING_HOLD_MARGIN) ps"
+}
+
 # CLOCK CELLS
 set cells {}
 foreach inst [[ord::get_db_block] getInsts] {

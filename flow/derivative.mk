@@ -50,7 +50,7 @@ endef
 	final-4lane gds-4lane ci-flow-4lane check-floorplan-4lane report-place-4lane ir-drop-4lane report-clocks-4lane \
 	report-final-4lane endpoints-4lane flow-image-4lane check-slvt-4lane check-banned-4lane check-scan-4lane ci-early-4lane \
 	signoff-4lane-command handoff-4lane equiv-4lane check-reset-4lane check-reset-4lane-selftest \
-	check-scan-4lane-selftest check-floorplan-4lane-selftest
+	check-scan-4lane-selftest check-floorplan-4lane-selftest report-clocks-4lane-selftest
 derivative-stamps:
 
 $(DERIVATIVE_STAMPS)/synth.sha: derivative-stamps $(DERIVATIVE_KIT_TARGET)
@@ -151,11 +151,12 @@ ci-early-4lane: $(DERIVATIVE_PLACED_DEF)
 # EQUIVALENCE
 # The placed netlist against the derivative's RTL, as for the block: in the real build folder, inputs one below.
 DERIVATIVE_EQUIV = $(realpath $(DERIVATIVE_BUILD))/equivalence
-equiv-4lane: $(DERIVATIVE_PLACED_DEF)
+DERIVATIVE_EQUIV_STAGE ?= 3_place
+equiv-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_EQUIV_STAGE).def
 	rm -rf $(DERIVATIVE_EQUIV) && mkdir -p $(DERIVATIVE_EQUIV)/in
 	$(call SYNTH_REF,$(DERIVATIVE),$(DERIVATIVE_SLOW_LIBS)) -o $(DERIVATIVE_EQUIV)/in/reference.v $(DERIVATIVE_RTL) \
 		> $(DERIVATIVE_EQUIV)/reference.log 2>&1 || { tail -20 $(DERIVATIVE_EQUIV)/reference.log; exit 1; }
-	EQUIV_DB=$(DERIVATIVE_RESULTS)/3_place.odb EQUIV_NETLIST=$(DERIVATIVE_EQUIV)/in/netlist.v \
+	EQUIV_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_EQUIV_STAGE).odb EQUIV_NETLIST=$(DERIVATIVE_EQUIV)/in/netlist.v \
 		$(PNR_RUN) $(EQUIV_NETLIST_SCRIPT) > $(DERIVATIVE_EQUIV)/netlist.log 2>&1
 	cp -r $(DERIVATIVE_SYNTH)/stages $(DERIVATIVE_EQUIV)/in/stages
 	$(call EQUIV_JOB_FOR,$(DERIVATIVE),$(DERIVATIVE_SLOW_LIBS)) > $(DERIVATIVE_EQUIV)/job.yaml
@@ -222,6 +223,9 @@ ir-drop-4lane: $(DERIVATIVE_PLACED_DEF)
 # CLOCK REPORT
 # CLOCK_STAGE 4_cts gives the tree builder's estimate, on the layers that its settings price the trunks by.
 DERIVATIVE_CLOCK_STAGE ?= 6_final
+DERIVATIVE_CLOCK_LOG ?= clocks_$(DERIVATIVE_CLOCK_STAGE)
+# A level's bounds on the crossing, from the CHECKS section of its settings.
+DERIVATIVE_CROSSING ?= $(shell sed -n 's/^export \(CROSSING_[A-Z_]*\) = \(.*\)/\1=\2/p' $(DERIVATIVE_CONFIG))
 DERIVATIVE_TRUNK_LAYERS := $(lastword $(shell sed -n 's/^export CLOCK_TRUNK_LAYERS = //p' $(DERIVATIVE_BASE_CONFIG) $(DERIVATIVE_CONFIG)))
 report-clocks-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).def
 	STAGE_DB=$(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).odb \
@@ -229,10 +233,18 @@ report-clocks-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).def
 		LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
 		TYPICAL_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" \
-		LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) CLOCK_TRUNK_LAYERS=$(DERIVATIVE_TRUNK_LAYERS) \
-		$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl > $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log 2>&1 \
-		|| { tail -20 $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log; exit 1; }
-	grep "^CLOCK" $(DERIVATIVE_BUILD)/clocks_$(DERIVATIVE_CLOCK_STAGE).log
+		LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) CLOCK_TRUNK_LAYERS=$(DERIVATIVE_TRUNK_LAYERS) $(DERIVATIVE_CROSSING) \
+		$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl > $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log 2>&1 \
+		|| { grep "^CLOCK" $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log; tail -5 $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log; exit 1; }
+	grep "^CLOCK" $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log
+
+# The bounds must refuse the final layout when they are set to 1 ps and 500 ps.
+report-clocks-4lane-selftest: $(DERIVATIVE_RESULTS)/6_final.def
+	@test -n "$(DERIVATIVE_CROSSING)" || { echo "$(DERIVATIVE_LEVEL) sets no crossing bounds"; exit 1; }
+	$(MAKE) --no-print-directory report-clocks-4lane DERIVATIVE_CROSSING="CROSSING_GAP_BOUND=1 CROSSING_HOLD_MARGIN=500" \
+		DERIVATIVE_CLOCK_LOG=clocks_selftest_report > $(DERIVATIVE_BUILD)/clocks_selftest.log 2>&1; test $$? -ne 0
+	grep "CLOCK CHECK FAIL: axi_clk minus clk" $(DERIVATIVE_BUILD)/clocks_selftest.log
+	test $$(grep -c "CLOCK CHECK FAIL: hold" $(DERIVATIVE_BUILD)/clocks_selftest.log) -eq 2
 
 # FINAL TIMING
 # Both modes at SS and FF on the extraction with the raised rules.
