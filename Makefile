@@ -32,6 +32,10 @@ GRADE_MAKE = $(MAKE) --no-print-directory DERIVATIVE_LEVEL=$(GRADE)
 signoff-1g-command:
 	$(GRADE_MAKE) signoff-4lane-command
 
+GRADE_SELFTESTS := check-floorplan check-scan check-reset report-clocks
+$(addsuffix -1g-selftest,$(GRADE_SELFTESTS)): %-1g-selftest:
+	$(GRADE_MAKE) $*-4lane-selftest
+
 # FUNCTION
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -41,7 +45,7 @@ ci-function:
 
 # The derivative's bench at LANES = 4; its coverage and mutants run in its whole sign-off.
 ci-function-4lane: $(DERIVATIVE_KIT_TARGET)
-	signoff run $(DERIVATIVE_CONFIG_TOML) -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/function_4lane
+	signoff run $(DERIVATIVE_CONFIG_TOML) -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/function_$(DERIVATIVE_LEVEL)
 
 # FOUR-STATE RESET
 # No control output may be unknown from the eighth cycle of reset on, in the RTL and in the final netlist.
@@ -62,10 +66,12 @@ ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/ci/early
 
 # CI ENTRY
-# The frozen build's function, flow through placement, equivalence and early checks, then the derivative's.
+# The frozen build's function, flow through placement, equivalence and early checks, then the derivative's and
+# the 1.0 GHz grade's, and the macro derates against the installed kit.
 test ci:
 	scripts/run_checks.sh ci-function ci-flow ci-equiv ci-early check-floorplan-selftest \
-		ci-function-4lane ci-flow-4lane equiv-4lane ci-early-4lane check-floorplan-4lane-selftest
+		ci-function-4lane ci-flow-4lane equiv-4lane ci-early-4lane check-floorplan-4lane-selftest \
+		ci-function-1g ci-flow-1g equiv-1g ci-early-1g macro-derates macro-derates-selftest
 
 # SIGN-OFF
 # The frozen build on the kit as installed, the ECO and the four-lane derivative on the updated kit: each
@@ -73,14 +79,17 @@ test ci:
 # records its figures in runs/signoff.csv. A release run compares them with the committed record instead, and
 # the command refuses both at once, so it is made with SIGNOFF_FLAGS=--release after a recorded run.
 SIGNOFF_FLAGS ?= --record
-signoff: final eco handoff final-4lane
+signoff: final eco handoff final-4lane final-1g
 	scripts/run_checks.sh signoff-command check-slvt check-scan check-reset report-clocks \
 		signoff-eco-command check-kit-update check-frozen check-banned check-slvt-eco check-scan-eco check-reset-eco \
 		report-clocks-eco check-scan-selftest check-slvt-selftest check-reset-selftest check-kit-update-selftest \
 		check-frozen-selftest check-banned-selftest \
 		signoff-4lane-command check-floorplan-4lane check-slvt-4lane check-banned-4lane check-scan-4lane \
 		check-reset-4lane report-clocks-4lane ir-drop-4lane check-floorplan-4lane-selftest check-scan-4lane-selftest \
-		check-reset-4lane-selftest
+		check-reset-4lane-selftest \
+		signoff-1g-command macro-derates check-floorplan-1g check-slvt-1g check-banned-1g check-scan-1g check-reset-1g \
+		report-clocks-1g ir-drop-1g macro-derates-selftest check-scan-1g-selftest check-reset-1g-selftest \
+		report-clocks-1g-selftest
 
 signoff-command:
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
@@ -88,7 +97,7 @@ signoff-command:
 signoff-eco-command:
 	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
-# The hand-off views are those of the ECO database and of the derivative.
-handoff: handoff-eco handoff-4lane
+# The hand-off views are those of the ECO database, of the derivative and of its 1.0 GHz grade.
+handoff: handoff-eco handoff-4lane handoff-1g
 
-all: final eco final-4lane handoff
+all: final eco final-4lane final-1g handoff

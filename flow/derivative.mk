@@ -146,7 +146,7 @@ check-floorplan-4lane-selftest:
 	grep -q "CHECK FLOORPLAN FAIL: 1 faults" $(DERIVATIVE_BUILD)/floorplan_selftest.log
 
 ci-early-4lane: $(DERIVATIVE_PLACED_DEF)
-	signoff run signoff/$(DERIVATIVE_LEVEL).toml -j $(THREADS) --early $(DERIVATIVE_PLACED_DEF) --out $(BUILD)/ci/early_4lane
+	signoff run signoff/$(DERIVATIVE_LEVEL).toml -j $(THREADS) --early $(DERIVATIVE_PLACED_DEF) --out $(BUILD)/ci/early_$(DERIVATIVE_LEVEL)
 
 # EQUIVALENCE
 # The placed netlist against the derivative's RTL, as for the block: in the real build folder, inputs one below.

@@ -11,6 +11,10 @@ export SDC_FILE = $(LEG_MATCHER_CONSTRAINTS)/leg_matcher_flow.sdc
 # Placed timing is held to 5% of the period before the clock tree, which timing-driven placement alone missed
 # by 50 ps on the SRAM read paths into the lanes' triple price and the candidate pipe.
 export POST_PLACE_REPAIR = 1
+# The flow's route after repair overflowed 8 edges, where M5 strap columns cross the read logic of the leg book's
+# nonempty flags and beside the series map. With the derivative's aim the placer ended with the top 1% of its bins
+# at 1.08 of the aim and stopped swelling them, so cells swell more steeply.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85 -routability_inflation_ratio_coef 4
 
 # CLOCK TREE
 # The derivative measured the flow's setup estimate 3.6 to 7.2 ps above sign-off's.
