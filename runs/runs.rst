@@ -54,6 +54,14 @@ DS2    4       whole        +53.1      0         +8.5      n/a       0         7
 S10    2       release      +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
 E6     2       release ECO  +59.3      0         +13.6     n/a       0         68.1k  15,328       `release`_
 DS3    4       release      +53.1      0         +8.5      n/a       0         74.6k  19,053       `release`_
+GT1    4       placement    -99.6      n/r       n/a       n/a       n/a       74.8k  19,105       `grade_layout`_
+GT1    4       clock tree   -43.7      -721      n/a       n/a       n/a       74.8k  19,105       `grade_layout`_
+GT2    4       placement    -76.6      -5,419    n/a       n/a       n/a       74.8k  19,105       `grade_layout`_
+G1     4       final        +23.1      0         +8.3      5         0         74.8k  19,105       `grade_layout`_
+G3     4       final        +22.6      0         +6.3      8         0         74.8k  19,105       `grade_layout`_
+G3     4       sign-off     +28.8      0         +8.2      8         0         74.8k  19,105       `grade_layout`_
+G4     4       placement    +18.7      0         n/a       1         n/a       74.8k  19,105       `grade_layout`_
+G4     4       final        +47.4      0         +3.8      1         0         74.8k  19,105       `grade_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -63,6 +71,10 @@ route uses 0.25.
 are the ECO's flow slack and the worst hold that the hand-off views' sessions read without a port driver. Q rows
 time the four-lane derivative on the updated kit (setup at SS, hold at FF, sign-off rows from ``--only
 slack,electrical``).
+
+(3) G rows time the 1.0 GHz grade at 1,000 ps under the derived macro derates (GT1 under the plan's estimate of
+them). GT rows are trials before any setup repair, the clock-tree row on the tree step's estimate; n/r is not
+recorded. G3's sign-off row is from ``--only slack,electrical,power,ir,equiv``.
 
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst
@@ -74,3 +86,4 @@ slack,electrical``).
 .. _eco: eco.rst
 .. _handoff_timing: handoff_timing.rst
 .. _derivative_layout: derivative_layout.rst
+.. _grade_layout: grade_layout.rst
