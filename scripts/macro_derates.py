@@ -242,8 +242,9 @@ def fragment(rows, derates, args, names):
         f"# largest clock-to-output SS/TT with the OCV on top ({late[0]:.3f} x {1 + args.ocv:.2f}), and delays at FF",
         f"# the smallest FF/TT less the OCV ({early[0]:.3f} x {1 - args.ocv:.2f}).",
         "# The check tables' ratios scatter with their characterization step, so they set no derate.",
-        "# OpenSTA scales a hold check by the early factor, so the hold check takes the largest FF/TT with the OCV on",
-        f"# top ({hold[0]:.3f} x {1 + args.ocv:.2f}), to avoid a macro hold time shorter than its estimate.",
+        "# OpenSTA scales a hold check by the early factor. A typical view gives no ground for a shorter hold time,",
+        "# and a factor under 1 would shorten it, so the hold check takes the larger of 1 and the largest FF/TT,",
+        f"# with the OCV on top ({hold[0]:.3f} x {1 + args.ocv:.2f}).",
     ]
     macros = f"[get_lib_cells {{{' '.join('*/' + macro for macro in args.macros)}}}]"
     lines += [
@@ -304,7 +305,8 @@ def main():
     fast_delay = summary(fast["rising_edge"])
     late = (slow_delay[3][0], math.ceil(slow_delay[3][0] * (1 + args.ocv) * 1000) / 1000)
     early = (fast_delay[1][0], math.floor(fast_delay[1][0] * (1 - args.ocv) * 1000) / 1000)
-    hold = (fast_delay[3][0], math.ceil(fast_delay[3][0] * (1 + args.ocv) * 1000) / 1000)
+    hold_ratio = max(1.0, fast_delay[3][0])
+    hold = (hold_ratio, math.ceil(hold_ratio * (1 + args.ocv) * 1000) / 1000)
 
     print(f"{'arc':16s} {'ratio':6s} {'entries':>7s} {'min':>6s} {'median':>6s} {'max':>6s}  extremes")
     for label, corner, (count, low, middle, high) in rows:

@@ -12,9 +12,10 @@
 # largest clock-to-output SS/TT with the OCV on top (1.515 x 1.05), and delays at FF
 # the smallest FF/TT less the OCV (0.703 x 0.95).
 # The check tables' ratios scatter with their characterization step, so they set no derate.
-# OpenSTA scales a hold check by the early factor, so the hold check takes the largest FF/TT with the OCV on
-# top (0.786 x 1.05), to avoid a macro hold time shorter than its estimate.
+# OpenSTA scales a hold check by the early factor. A typical view gives no ground for a shorter hold time,
+# and a factor under 1 would shorten it, so the hold check takes the larger of 1 and the largest FF/TT,
+# with the OCV on top (1.000 x 1.05).
 set_timing_derate -late 1.591 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -early 0.668 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -late 1.591 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
-set_timing_derate -early 0.826 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -early 1.050 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
