@@ -21,7 +21,10 @@ DERIVATIVE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 # CONSTRAINTS
 DERIVATIVE_CONSTRAINTS := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),$(LEG_ROOT)/constraints,$(LEG_ROOT)/constraints/$(DERIVATIVE_LEVEL))
 DERIVATIVE_SDCS := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),$(CONSTRAINTS),$(addprefix $(DERIVATIVE_CONSTRAINTS)/,\
-	leg_matcher_flow.sdc leg_matcher_func.sdc macro_derates.sdc))
+	leg_matcher_flow.sdc leg_matcher_func.sdc macro_derates.sdc leg_matcher_synth.sdc))
+# A level may give synthesis constraints of its own.
+DERIVATIVE_SYNTH_SDC := $(firstword $(wildcard $(DERIVATIVE_CONSTRAINTS)/leg_matcher_synth.sdc) \
+	$(DERIVATIVE_CONSTRAINTS)/leg_matcher_flow.sdc)
 DERIVATIVE_MODE_SDCS := $(addprefix $(DERIVATIVE_CONSTRAINTS)/,leg_matcher_flow.sdc leg_matcher_func.sdc leg_matcher_shift.sdc)
 
 # LIBRARIES
@@ -86,7 +89,7 @@ $(DERIVATIVE_SYNTH)/$(DERIVATIVE).v: $(DERIVATIVE_STAMPS)/synth.sha
 	@test -n "$(DERIVATIVE_RTL)" || { echo "$(DERIVATIVE_DESIGN) lists no RTL files"; exit 1; }
 	rm -rf $(DERIVATIVE_SYNTH) && mkdir -p $(DERIVATIVE_SYNTH)
 	SYNTH_TOP=$(DERIVATIVE) SYNTH_LIBS="$(DERIVATIVE_SLOW_LIBS)" $(SYNTH_RUN) $(DERIVATIVE_SYNTH) \
-		$(DERIVATIVE_CONSTRAINTS)/leg_matcher_flow.sdc $(DERIVATIVE_RTL) > $(DERIVATIVE_SYNTH)/synth.log 2>&1 \
+		$(DERIVATIVE_SYNTH_SDC) $(DERIVATIVE_RTL) > $(DERIVATIVE_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(DERIVATIVE_SYNTH)/synth.log; exit 1; }
 	grep -E "$(SYNTH_SUMMARY)" $(DERIVATIVE_SYNTH)/synth.log || true
 
