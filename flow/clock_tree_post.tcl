@@ -167,19 +167,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set head [[$block findInst "scan_in_${chain}_buffer"] findITerm Y]
     # the pin behind the last flop, through any buffers that repair put before the scan_out buffer
     set tail [[$block findInst "scan_out_${chain}_buffer"] findITerm A]
-    # the last pin of that path whose buffers drive nothing else
-    set own_tail $tail
+    set path {}
     while {1} {
         set driver ""
         set loads 0
         foreach iterm [[$tail getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads } }
         if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} break
-        set shared [expr {$loads > 1 || [info exists shared] && $shared}]
+        lappend path [list $driver $loads]
         set tail [$driver findITerm A]
         if {$tail eq "NULL"} { utl::error FLW 7043 "scan_out\[$chain\] is driven through [$driver getName]" }
-        if {!$shared} { set own_tail $tail }
     }
-    unset -nocomplain shared
     set flops {}
     set net [$head getNet]
     while {[set flop [scan_next $net]] ne ""} {
@@ -257,11 +254,43 @@ for {set chain 0} {$chain < 16} {incr chain} {
         $si connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-    # A buffer that repair put on the old end flop's output and that also drives logic stays on that flop, so a
-    # new end flop is joined below it.
-    if {$previous ne [$tail getNet]} { set tail $own_tail }
+    # A buffer or inverter that repair put on the old end flop's output and that also drives logic stays on that
+    # flop, so a new end flop is joined below the last such cell. Where the cells that stay invert, the cells
+    # below them go, so that the chain keeps the parity of its stages.
+    if {$previous ne [$tail getNet]} {
+        set own_tail [[$block findInst "scan_out_${chain}_buffer"] findITerm A]
+        set own_cells {}
+        set shared 0
+        set inverted 0
+        foreach step $path {
+            lassign $step driver loads
+            if {$loads > 1} { set shared 1 }
+            if {$shared} {
+                if {[string match INV* [[$driver getMaster] getName]]} { incr inverted }
+            } else {
+                set own_tail [$driver findITerm A]
+                lappend own_cells $driver
+            }
+        }
+        if {$inverted % 2} {
+            set tail [[$block findInst "scan_out_${chain}_buffer"] findITerm A]
+            set own_nets [list [$tail getNet]]
+            foreach cell $own_cells {
+                if {[string match INV* [[$cell getMaster] getName]]} { incr inverted }
+                lappend own_nets [[$cell findITerm A] getNet]
+                odb::dbInst_destroy $cell
+            }
+            if {$inverted % 2} { utl::error FLW 7048 "scan chain $chain ends through an odd number of inverters" }
+        } else {
+            set tail $own_tail
+        }
+    }
     $tail disconnect
     $tail connect $previous
+    if {[info exists own_nets]} {
+        foreach net $own_nets { if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net } }
+        unset own_nets
+    }
     utl::info FLW 7042 "scan chain $chain: [llength $ordered] flops over [dict size $leaves] clock leaves"
 }
 

@@ -246,8 +246,8 @@ report-clocks-4lane-selftest: $(DERIVATIVE_RESULTS)/6_final.def
 	@test -n "$(DERIVATIVE_CROSSING)" || { echo "$(DERIVATIVE_LEVEL) sets no crossing bounds"; exit 1; }
 	$(MAKE) --no-print-directory report-clocks-4lane DERIVATIVE_CROSSING="CROSSING_GAP_BOUND=1 CROSSING_HOLD_MARGIN=500" \
 		DERIVATIVE_CLOCK_LOG=clocks_selftest_report > $(DERIVATIVE_BUILD)/clocks_selftest.log 2>&1; test $$? -ne 0
-	grep "CLOCK CHECK FAIL: axi_clk minus clk" $(DERIVATIVE_BUILD)/clocks_selftest.log
-	test $$(grep -c "CLOCK CHECK FAIL: hold" $(DERIVATIVE_BUILD)/clocks_selftest.log) -eq 2
+	test $$(grep -c "CLOCK CHECK FAIL: axi_clk minus clk" $(DERIVATIVE_BUILD)/clocks_selftest_report.log) -eq 3
+	test $$(grep -c "CLOCK CHECK FAIL: hold" $(DERIVATIVE_BUILD)/clocks_selftest_report.log) -eq 2
 
 # FINAL TIMING
 # Both modes at SS and FF on the extraction with the raised rules.
