@@ -6,7 +6,8 @@ The table keeps every finding that was shown with a failing case, its severity, 
 specification, and the run that covers it. Findings R1 to R9 and S1 to S6 come from the first review and C1 to
 C6 from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan. Findings D1 to D3
 come from a review of the four-lane derivative against its budgets, and the rows after them from the
-derivative's own runs.
+derivative's own runs. Findings G1 to G5 come from a review of the 1.0 GHz grade against its budgets, limits and
+mode changes, and G6 from the grade's own runs.
 A model run named here is a run of ``make model`` or, with the fix turned off, of ``make model-faults``.
 
 Severity is critical for a wrong fill or a hang, serious for a lost function, a missed goal or budget, or a lost
@@ -264,4 +265,77 @@ transfer, and minor otherwise.
      - The restitch follows a link through buffers and ends every chain on a flop that the reset clears. The
        block's chains already ended so.
      - runs Q1 and Q8: ``check-reset-4lane`` and ``check-scan-4lane`` pass on the final netlist
+   * - G1
+     - The derates act on delays, so the 111 ps shorter period lowers every setup slack by exactly 111 ps. The
+       derivative's DS2 (+53.1 ps) reads -57.9 ps and Q8 (+38.8 ps) -72.2 ps. Only Q7 (+116.4 ps) would read
+       +5.4 ps, under the 10 ps repair margin, and Q7 had an M7 width violation and chains ending on unreset
+       flops, so no legal layout on record closes at 1,000 ps.
+     - serious
+     - A trial at 1,000 ps came first: synthesis with SLVT allowed, placement and the clock tree, with the
+       endpoints below 0 and below -50 ps counted by unit (``make endpoints-1g``). Every failing endpoint was
+       within reach of sizing and threshold swaps, so no restructuring was added and the RTL is the
+       derivative's. Setup is repaired on the legal placement before the tree, and after it with an 8 ps margin,
+       and synthesis times the grade with late derates 5% over layout's.
+     - runs GT1 and GT2 (runs/grade_layout.rst, section Trial): 210 endpoints below 0 and 15 below -50 ps on
+       GT2, none in the lock loop; layout G6's placed WNS +24.7 ps (section Results); the grade's whole sign-off
+       GS1, SIGNOFF PASS with setup +33.6 ps at SS
+   * - G2
+     - The leg-book read is 218 ps in the macro's typical view, 240 ps with the 10% derate, while the kit's own
+       flops are 1.42 times slower at SS than at TT, so about 310 ps is a fair estimate. Closed at 1,000 ps with
+       a 10 ps margin, a path from that macro covers only 1.15 times typical and misses by about 33 ps if the
+       macro is 30% slower.
+     - serious
+     - The grade's constraints derate every macro arc by the kit's own clock-to-output ratios with the 5% OCV
+       on top, derived by script from the installed Liberty (``make macro-derates``): 1.591 late on delays and
+       setup checks, 0.668 early on delays and 1.050 on hold checks. The released builds were timed under the
+       same derates for a report and stand as signed off.
+     - run MD1 (runs/macro_paths.rst): the derates, ``make macro-derates-selftest`` failing on a Liberty without
+       a hold arc, and the released builds' misses under them (-29.5, -34.8 and -10.1 ps on the leg-book reads
+       into lane 1); G3's partial sign-off under them, setup +28.8 ps (runs/grade_layout.rst, section Results);
+       the grade's whole sign-off GS1, SIGNOFF PASS under them
+   * - G3
+     - The flow's vectorless estimate read 2.86% and 2.89% on the derivative's placed database, about 1.5 times
+       sign-off's 1.94% with the workload's activity. Scaled to 1.0 GHz it reads about 3.1% before any
+       upsizing, and the grid's M8 is already at its least pitch. The plan also gave 1.9 W/mm2 where 72 mW over
+       the 36,749 um2 core is 1.96.
+     - minor
+     - The vectorless estimate only ranks layouts. Sign-off's ir with the workload's activity judges the drop on
+       the first routed database. The plan gives 1.8 to 2.0 W/mm2.
+     - sign-off's power and ir on G3, the first routed layout that passed its workload: 64.9 mW and 2.12%
+       (14.9 mV) on VDD (runs/grade_layout.rst, section Results); GS1 on the final layout: 64.6 mW and 2.12%
+   * - G4
+     - The ``axi_clk`` chain steps by 24 ps and stops within 12 ps of the estimate. Pricing clock wire at its
+       extracted capacitance removes the -10.5 ps item of the derivative's trace, but about -1.5 ps of routed
+       error remains, so a chain stopped at +12 ps lands near +13.5 ps. The 12 ps bound was also set at SS
+       only, while the crossing's hold is judged at FF, where the derivative's gap moved by 20 ps.
+     - minor
+     - The tree step prices the M6 and M7 trunks at 0.91 of the layers' capacitance. The gap stays within 12 ps
+       on the tree's estimate and within 16 ps after routing at SS, TT and FF, and the crossing keeps the 8 ps
+       hold margin of repair at FF. ``make report-clocks-1g`` fails on either bound.
+     - ``make report-clocks-1g`` on the final layout G6 (runs/grade_layout.rst, section Whole sign-off): +9.8,
+       +5.4 and +1.3 ps at SS, TT and FF, crossing hold +10.9 ps at FF; its self-test with bounds of 1 ps and
+       500 ps (``make report-clocks-1g-selftest``)
+   * - G5
+     - Had the grade included the derivative's limits file, sign-off would bar periods up to 1.111 and 2.222 ns
+       only, and a build retargeted to 1,050 ps would still sign off.
+     - minor
+     - The grade has its own locked limits, ``signoff/leg_matcher_4lane_1g.limits.toml``, with ``clk`` at
+       1.0 ns and ``axi_clk`` at 2.0 ns and the derivative's other limits and goals.
+     - sign-off's lock check of every configuration, in CI (``ci-function-1g``) and in the grade's whole
+       sign-off GS1
+   * - G6
+     - Placement repair put a buffer with three loads on the output of chain 12's last flop, stage 4 of the core
+       reset synchronizer. The restitch after the tree walked back from ``scan_out`` through that buffer and
+       joined it to the chain's new last flop, so the buffer's functional loads moved onto another flop. G1's
+       final netlist hung in the workload run (``AXI read of 0x008 never accepted``), and the equivalence
+       checker refused every database of the grade from the clock tree on. Once fixed, chain 14 of G5 shifted
+       inverted, because the cells that stayed on its old end held an inverter.
+     - critical
+     - The restitch stops its walk at the first buffer that also drives logic and joins the new chain end below
+       it, and rewires as before where the end flop is unchanged. Where the cells that stay invert, the cells
+       below them go and the ``scan_out`` buffer joins the new end directly. The frozen, ECO and derivative
+       builds came out byte for byte as released.
+     - run G3 (runs/grade_layout.rst, section Scan restitch): the clock-tree database proved equivalent, and
+       sign-off's equivalence and workload runs passed; ``check-scan-1g`` shifts all 16 chains of G6; the
+       grade's whole sign-off GS1
 

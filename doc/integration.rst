@@ -254,3 +254,56 @@ strap at y = 19 and 69 um, as for the block, and holds only for bumps at about t
 taller than the block's, so the upper bump row lies 29 um below its north edge. With the workload's activity the
 derivative draws 58.8 mW, 36.7 mW of it in the 12 SRAMs, and the static drop is 1.94% (13.6 mV) on VDD and
 1.26% (8.8 mV) on VSS (run Q9, an estimate for the SRAMs' share). It too takes the whole limit of 3%.
+
+1.0 GHz grade
+-------------
+
+``leg_matcher_4lane_1g`` is the four-lane derivative closed at 1,000 ps, from the same RTL, plan, macro row and
+grid on the updated kit. Its cell is ``leg_matcher_4lane``, as for the derivative, so a chip library holds one
+grade or the other. Its ports, words, registers and rules, its outline of 385.56 x 98.01 um and its pins are the
+derivative's above, and the port budgets stay the absolute delays of the block (450, 500, 560 and 1,200 ps, and
+3,000 ps in shift). The run records give what was run on it.
+
+Views
+~~~~~
+
+``make handoff`` also writes the grade's views, through ``make handoff-1g``, into
+``build/leg_matcher_4lane_1g/handoff/`` from the grade's routed database, under the same rules and the same file
+names as the derivative's: ``leg_matcher_4lane.gds``, ``.lef``, ``.v``, ``leg_matcher_4lane_slow.lib``,
+``_typical.lib`` and ``_fast.lib``, the SPEF of each corner with the raised wire capacitance, and
+``leg_matcher_4lane_func.sdc`` and ``_shift.sdc``. None of them is committed. The sessions that write them,
+without a port driver, read worst setup +30.9 ps at SS and worst hold +19.9 ps at SS, +8.2 ps at TT and +6.1 ps
+at FF (layout G6).
+
+Clocks and SRAM timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` has a period of 1,000 ps and ``axi_clk`` one of 2,000 ps, aligned at the pins as for the block, with the
+same uncertainty (33 ps setup, 8 ps hold). Shift mode runs both clocks at 10 ns. Insertion delay from each clock
+pin to its registers on the grade's final layout (layout G6, ``make report-clocks-1g``, mean of the active edges
+and range, extraction with the raised capacitance):
+
+===========  =======================  =======================  =======================
+clock        SS (ps)                  TT (ps)                  FF (ps)
+===========  =======================  =======================  =======================
+``clk``      344.1 (331.1 to 366.0)   257.0 (247.0 to 275.1)   207.4 (197.4 to 224.5)
+``axi_clk``  347.5 (346.4 to 348.6)   256.5 (255.4 to 257.9)   202.7 (201.4 to 204.3)
+===========  =======================  =======================  =======================
+
+The grade's tree prices its clock trunks at the capacitance that extraction gives them, so at the crossing
+registers ``axi_clk`` arrives 9.8 ps after ``clk`` at SS, 5.4 ps after it at TT and 1.3 ps after it at FF,
+within the grade's bound of 16 ps at every corner. Every path between the clocks keeps at least 10.9 ps of hold
+(at FF, ``clk`` to ``axi_clk``) and 146.8 ps of setup (at SS, ``axi_clk`` to ``clk``).
+
+The SRAMs have a typical Liberty view only. In place of the block's 10%, the grade's constraints, and the views
+written under them, derate every SRAM arc by the kit's own corner ratios with the 5% OCV on top: 1.591 on late
+delays and setup checks, 0.668 on early delays and 1.050 on hold checks. Timing through the SRAMs rests on these
+derates and is an estimate.
+
+Power
+~~~~~
+
+The grade's supply pins, grid and feed points are the derivative's, and it too takes the whole limit of 3%. At
+1.0 GHz each SRAM counts 3.32 mW (2.82 mW from its Liberty and the 0.5 mW that the limits add), 39.8 mW for the
+12. The whole sign-off of the final layout (GS1, layout G6) gave 64.6 mW with the workload's activity, of which
+39.9 mW in the SRAMs, and a static drop of 2.12% (14.9 mV) under the 3% limit. The SRAMs' share is an estimate.

@@ -976,3 +976,101 @@ Margins
   few port and SRAM endpoints of the block.
 - Placement aims its trial route at 90% of the routable capacity. At the default aim the placer left the slot
   vectors' prefix networks under the limit macro crowded, and the flow's own route overflowed on two edges there.
+
+1.0 GHz grade
+-------------
+
+``leg_matcher_4lane_1g`` is the four-lane derivative closed at 1,000 ps at the same slow corner (SS, 0.63 V,
+100 C), so that a chip that needs more evaluations per second can take it in the same footprint. The RTL,
+testbench, outline, pins, macro row, grid and bump plan are the derivative's, and the grade is won by
+implementation on the updated kit. The top cell stays ``leg_matcher_4lane``, because the locked testbench
+instantiates that cell and a chip takes one grade or the other.
+
+The level has its own build folder (``build/leg_matcher_4lane_1g/``), settings over the derivative's
+(``flow/leg_matcher_4lane_1g/config.mk``), constraints (``constraints/leg_matcher_4lane_1g/``), design file
+(``design_4lane_1g.json``) and sign-off configuration with locked limits of its own, and every make target
+``NAME-4lane`` runs for it as ``NAME-1g``. A trial at 1,000 ps (runs GT1 and GT2 in runs/grade_layout.rst)
+found every failing endpoint within reach of sizing and threshold swaps, so no restructuring was added.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1,000 ps and ``axi_clk`` at 2,000 ps, still edge-aligned from the chip clock unit. The 33 ps of
+setup uncertainty, the 8 ps of hold uncertainty and the 5% OCV stay, because they come from the clock unit and the
+kit, not from the period, and scan shift stays at 10 ns. The neighbours' delays are absolute and do not shrink
+with our period, so the external budgets stay and the time left inside the block falls by 111 ps.
+
+====================================  ======  ========  =====================================
+path                                  clock   external  left inside the block
+====================================  ======  ========  =====================================
+``leg_*`` in and ``leg_ready`` out    1,000   450       1,000 - 450 - 33 = 517
+``strat_*`` in and ``strat_ready``    1,000   500       1,000 - 500 - 33 = 467
+``fill_*`` out and ``fill_ready`` in  1,000   560       1,000 - 560 - 33 = 407
+``s_axi_*``                           2,000   1,200     2,000 - 1,200 - 33 = 767
+====================================  ======  ========  =====================================
+
+All figures are in ps, counted from the mean clock arrival at the port registers, and the scan ports keep their
+3.0 ns in shift. Every port is registered at its edge, so these close without RTL work.
+
+Margins and clock balance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A stage has 1,000 - 33 = 967 ps after uncertainty and 967 / 1.05 = 921 ps after the late derate, about 920 ps
+  against 1,020 ps at 1,111 ps. The derates act on delays, not on the period, so every setup slack falls by
+  exactly 111 ps. The derivative's sign-off DS2 (+53.1 ps) would read -57.9 ps.
+- Synthesis times the grade with late derates of 1.10, 5% over layout's, so that it builds the walker's and the
+  lanes' sums for what layout loses (the walker's 32-bit sums otherwise came out as ripple chains of 18 full
+  adders that missed by 3 ps after routing).
+- Setup is repaired with threshold swaps on the legal placement, before the tree, so that placed timing stays
+  within 5% of the period. Flops and clock cells stay LVT, and the lock loop gets no useful skew.
+- Repair after the tree keeps 8 ps of setup margin at SS, above the largest gap that the derivative measured
+  between the flow's final setup and sign-off's on one database (3.6 to 7.2 ps, runs Q1 and Q7 to Q9), and 8 ps
+  of hold margin at FF.
+- The tree step prices the M6 and M7 clock trunks at 0.91 of the layers' capacitance, the ratio of the
+  0.152 fF/um that extraction gave the derivative's routed M6 trunks to the estimate's 0.167 fF/um, the source
+  of 10.5 ps of the 12.0 ps by which routed ``clk`` beat the estimate at the crossing.
+- The ``axi_clk`` delay chain steps by 24 ps, so it stops within 12 ps of ``clk`` at the crossing registers on
+  the tree's estimate. After routing the gap must stay within 16 ps at SS, TT and FF, which leaves about 4 ps for
+  the error that routing still adds, and every crossing path keeps the 8 ps hold margin of repair at FF, where
+  the derivative's gap had moved by 20 ps from SS. The clock report fails on either bound.
+
+Macro timing
+~~~~~~~~~~~~
+
+The macros have a typical view only (TT, 0.7 V, 25 C). The kit's own flops are up to 1.515 times slower at SS
+than at TT, so the released builds' 10% derate understates a leg-book read at SS by about 100 ps. The grade
+derates every macro arc by the kit's own ratio, measured by script on the clock-to-output tables of the kit's
+scan flops, with the 5% OCV on top (run MD1 in runs/macro_paths.rst):
+
+===========  ===========================  ==================  =======
+derate       applies to                   from                value
+===========  ===========================  ==================  =======
+late         delays and setup checks      1.515 x 1.05        1.591
+early        delays                       0.703 x 0.95        0.668
+early check  hold checks                  1.000 x 1.05        1.050
+===========  ===========================  ==================  =======
+
+We take the extremes of the ratios, not their medians, because the macro's loads and slews are unknown. The
+timer scales a hold check by the early factor, and a factor under 1 would shorten the macro's hold time, which a
+typical view gives no ground for, so the hold check keeps its typical figure with the OCV added (50 x 1.05 = 52.5 ps). The leg-book read
+becomes 218 x 1.591 = 346.8 ps, which leaves about 573 ps of cycle 9 for the wire, the forwarding mux, the
+triple-price adder and the register's setup. The grade's macro figures are estimates.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+- A macro clocked every cycle at 1.0 GHz draws 2 x 1.345 pJ x 1.0 GHz + 0.13 mW = 2.82 mW, and the limits add
+  0.5 mW, so the 12 macros count 39.8 mW. The derivative's 22.1 mW of logic scales to 24.6 mW, and SLVT and
+  upsizing add leakage and load, so we expect about 65 to 72 mW, 1.8 to 2.0 W/mm2 of the 36,749 um2 core.
+- Sign-off's drop scales from the derivative's 1.94% to about 2.1 to 2.4%, under the 3% limit with the
+  derivative's grid, whose M8 is already at its least pitch. The flow's vectorless estimate read 1.5 times
+  sign-off's figure on the derivative and would read about 3.1% here, so it only ranks layouts. Sign-off's ir
+  with the workload's activity on the first routed database judges the drop.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench runs with ``+period_ns=1.0``, from which it derives both clocks, on the RTL and the gate
+netlist, with coverage and mutants. The goals stay at least 950 evaluations per 1,000 cycles (950 per
+microsecond at 1.0 GHz) and at most 14 cycles from a leg update to its first grant. The grade's limits hold
+``clk`` at 1.0 ns and ``axi_clk`` at 2.0 ns, with the derivative's other limits and goals.

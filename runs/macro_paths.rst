@@ -40,15 +40,16 @@ clock-to-output range (1.351 to 1.515 and 0.703 to 0.785, by hand with ``--cells
 OpenSTA derates a setup check by the late factor and a hold check by the early factor. We checked this on a
 small netlist with one fakeram7_256x32 between two flops: ``-cell_check`` on the lib cells moved the setup
 check from 50 to 75 ps under a late 1.5 and the hold check from 50 to 35 ps under an early 0.7. An early factor
-below the hold time's own estimate would shorten the macro's hold check, so the hold check takes the largest
-FF/TT ratio with the OCV added instead.
+under 1 shortens the macro's hold check, which a typical view gives no ground for, and sign-off's constraint
+check refuses it as a derate that helps (the grade's first early run read ``the derate helps, by 17.4%`` for
+0.826). So the hold check takes the larger of 1 and the largest FF/TT ratio, with the OCV added.
 
 ============  ===============================  ================  =======
 derate        applies to                       from              value
 ============  ===============================  ================  =======
 late          delays and setup checks (SS)     1.515 x 1.05      1.591
 early         delays (FF)                      0.703 x 0.95      0.668
-early check   hold checks (FF)                 0.786 x 1.05      0.826
+early check   hold checks (FF)                 1.000 x 1.05      1.050
 ============  ===============================  ================  =======
 
 Each figure is rounded to three places in the stricter direction. The plan's estimate was 1.49 late and 0.70 early (1.42 x 1.05,
@@ -77,7 +78,7 @@ path               own     derived  start point                                 
 setup SS, launch   +77.6   -29.5    ``g_lane[1].u_lane.u_book_bid.u_macro/rd_out[33]``  ``g_lane[1].u_lane.word_triple[33]``
 setup SS, capture  +110.1  +80.5    ``u_leg_rx.u_skid.out_data[8]``                     ``u_series_map.u_rows.u_macro/ce_in``
 hold FF, launch    +155.2  +104.7   ``u_series_map.u_rows.u_macro/rd_out[248]``         ``u_series_map.row[248]``
-hold FF, capture   +11.5   +20.2    ``u_strategy_book.entry_descriptor[49]``            ``u_strategy_book.u_descriptors.u_macro/wd_in[49]``
+hold FF, capture   +11.5   +9.0     ``u_strategy_book.entry_descriptor[49]``            ``u_strategy_book.u_descriptors.u_macro/wd_in[49]``
 =================  ======  =======  ==================================================  ===================================================
 
 ECO build (8 macros):
@@ -88,7 +89,7 @@ path               own     derived  start point                                 
 setup SS, launch   +72.3   -34.8    ``g_lane[1].u_lane.u_book_bid.u_macro/rd_out[33]``  ``g_lane[1].u_lane.word_triple[33]``
 setup SS, capture  +91.5   +61.9    ``u_leg_rx.u_skid.out_data[8]``                     ``u_series_map.u_rows.u_macro/ce_in``
 hold FF, launch    +155.1  +104.6   ``u_series_map.u_rows.u_macro/rd_out[248]``         ``u_series_map.row[248]``
-hold FF, capture   +14.6   +23.3    ``u_strategy_book.buffer_limit[29]``                ``u_strategy_book.u_limits.u_macro/wd_in[61]``
+hold FF, capture   +14.6   +12.1    ``u_strategy_book.buffer_limit[29]``                ``u_strategy_book.u_limits.u_macro/wd_in[61]``
 =================  ======  =======  ==================================================  ==============================================
 
 Derivative (12 macros):
@@ -99,7 +100,7 @@ path               own     derived  start point                                 
 setup SS, launch   +96.9   -10.1    ``u_core.g_lane[1].u_lane.u_book_bid.u_macro/rd_out[34]``  ``u_core.g_lane[1].u_lane.word_triple[33]``
 setup SS, capture  +138.2  +108.7   ``u_core.u_leg_rx.u_skid.out_data[8]``                     ``u_core.u_series_map.u_rows.u_macro/addr_in[0]``
 hold FF, launch    +162.9  +112.4   ``u_core.u_series_map.u_rows.u_macro/rd_out[23]``          ``u_core.u_series_map.row[23]``
-hold FF, capture   +10.4   +19.1    ``u_core.u_strategy_book.command[33]``                     ``u_core.u_strategy_book.u_order_ids.u_macro/wd_in[30]``
+hold FF, capture   +10.4   +7.9     ``u_core.u_strategy_book.command[33]``                     ``u_core.u_strategy_book.u_order_ids.u_macro/wd_in[30]``
 =================  ======  =======  =========================================================  ========================================================
 
 Slacks are in ps, and registers are named without their cell suffix (``$_DFF_P_``, ``$_DFFE_PP_``).
@@ -118,9 +119,8 @@ ps (11 endpoints). The longer read (346.8 ps in place of 239.8 ps) accounts for 
 
 Every other macro path meets. The capture setup slack falls by the larger setup check (79.5 ps in place of 50
 ps). The launch hold slack falls by 50.5 ps with the faster read (145.6 ps in place of 196.2 ps) and still
-leaves more than 100 ps. The capture hold slack rises by 8.7 ps in all three builds, because the derived hold
-check (41.3 ps) is shorter than the typical 50 ps that the builds' own constraints apply at FF. With the smallest
-FF/TT ratio as the early check factor it would read 33.4 ps, and every capture hold figure 7.9 ps higher still.
+leaves more than 100 ps. The capture hold slack falls by 2.5 ps in all three builds, because the hold check grows from 50 to 52.5 ps,
+and stays positive.
 
 The release records and their sign-off stand as they are, since their constraints are the ones they were
 signed off with. These misses show the size of the cover that the 10% derate hid. On the same layout at 1,000 ps
@@ -135,7 +135,7 @@ item                      value
 ========================  =================================================================================
 command                   ``make report-macro-paths MACRO_PATHS_ROOT=<release clone>``
                           ``MACRO_PATHS_DIR=<scratch folder> PNR_THREADS=4``
-date                      2026-12-23
+date                      2026-12-23 (hold checks at 1.050 rerun the same day)
 measured databases        a clone of commit bbb05b6 (release 1.1), built by make, with its updated kit
 derate and path scripts   as committed with this record
 ========================  =================================================================================

@@ -62,6 +62,10 @@ G3     4       final        +22.6      0         +6.3      8         0         7
 G3     4       sign-off     +28.8      0         +8.2      8         0         74.8k  19,105       `grade_layout`_
 G4     4       placement    +18.7      0         n/a       1         n/a       74.8k  19,105       `grade_layout`_
 G4     4       final        +47.4      0         +3.8      1         0         74.8k  19,105       `grade_layout`_
+G5     4       placement    +24.7      0         n/a       0         n/a       75.2k  19,115       `grade_layout`_
+G5     4       final        +32.8      0         +9.5      0         0         75.2k  19,115       `grade_layout`_
+G6     4       final        +30.9      0         +9.3      1         0         75.2k  19,115       `grade_layout`_
+GS1    4       whole        +33.6      0         +8.8      n/a       0         75.2k  19,115       `grade_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -73,8 +77,8 @@ time the four-lane derivative on the updated kit (setup at SS, hold at FF, sign-
 slack,electrical``).
 
 (3) G rows time the 1.0 GHz grade at 1,000 ps under the derived macro derates (GT1 under the plan's estimate of
-them). GT rows are trials before any setup repair, the clock-tree row on the tree step's estimate; n/r is not
-recorded. G3's sign-off row is from ``--only slack,electrical,power,ir,equiv``.
+them, and G1 to G4 under hold checks at 0.826). GT rows are trials before any setup repair, the clock-tree row
+on the tree step's estimate; n/r is not recorded. G6 shares G5's placement. G3's sign-off row is from ``--only slack,electrical,power,ir,equiv``.
 
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst

@@ -31,6 +31,22 @@ leg_matcher_4lane,setup_slack_ns,0.053057
 leg_matcher_4lane,synth_cells,74633
 leg_matcher_4lane,timed_endpoints,65366
 leg_matcher_4lane,wire_length_um,626901
+leg_matcher_4lane_1g,bench_cycles,13464
+leg_matcher_4lane_1g,bench_evals_per_kcycle,972
+leg_matcher_4lane_1g,bench_grant_latency_cycles,13
+leg_matcher_4lane_1g,cell_area_um2,12684.9
+leg_matcher_4lane_1g,core_area_um2,36748.9
+leg_matcher_4lane_1g,die_area_um2,37788.7
+leg_matcher_4lane_1g,excepted_endpoints,8
+leg_matcher_4lane_1g,exceptions,6
+leg_matcher_4lane_1g,hold_slack_ns,0.008758
+leg_matcher_4lane_1g,max_delays_ns,1
+leg_matcher_4lane_1g,period_ns,1
+leg_matcher_4lane_1g,power_mw,64.6231
+leg_matcher_4lane_1g,setup_slack_ns,0.033592
+leg_matcher_4lane_1g,synth_cells,75203
+leg_matcher_4lane_1g,timed_endpoints,65366
+leg_matcher_4lane_1g,wire_length_um,651967
 leg_matcher_eco,bench_cycles,12788
 leg_matcher_eco,bench_evals_per_kcycle,970
 leg_matcher_eco,bench_grant_latency_cycles,14

@@ -7,46 +7,54 @@ meets its net limit is locked on all of its legs, walked level by level to size 
 replica of the leg book and reported. The block is one flat level, `leg_matcher`, closed on ASAP7 at 1,111 ps
 with two leg lanes and 8 SRAM macros, and then taken through a kit update by ECO. Chip integration receives the
 ECO build. A derivative at the planned four lanes, `leg_matcher_4lane` with 12 macros, is built on the updated
-kit from the same RTL.
+kit from the same RTL, and closed again at 1,000 ps as the 1.0 GHz grade `leg_matcher_4lane_1g`, in the same
+footprint.
 
 ![Floorplan of the ECO build: macro row along the north edge, logic in the south band, pins by interface](runs/leg_matcher_floorplan.png)
 
 The picture is drawn by `make floorplan-picture` from the ECO build's DEF; the routed layout is in
-runs/leg_matcher_eco.png.
+runs/leg_matcher_eco.png. The same target drew the derivative's floorplan, which the grade shares, from its
+release 1.1 DEF (runs/leg_matcher_4lane_floorplan.png).
 
 ## Targets and results
 
 The frozen build is the layout that make builds from the frozen RTL on the kit as installed. The ECO build is
 that layout after the kit update (banned cells, wire capacitance +12% on M1 to M5 and +6% on M6 and M7), on the
-updated views. The derivative is the same RTL at four lanes, laid out on the updated kit. The columns come from
-runs S9, E5 and DS2, the whole sign-off of each configuration with `--record` on a fresh clone of commit bbb05b6
-built by make from an empty build folder, and from the own checks of the same `make signoff` (runs/release.rst,
-section Release 1.1). All three gave SIGNOFF PASS, goals included, and the release runs on the same clone
-repeated them against the record.
+updated views. The derivative is the same RTL at four lanes, laid out on the updated kit, and the grade is the
+derivative at 1,000 ps. The first three columns come from runs S9, E5 and DS2, the whole sign-off of each
+configuration with `--record` on a fresh clone of commit bbb05b6 built by make from an empty build folder, and
+from the own checks of the same `make signoff` (runs/release.rst, section Release 1.1). All three gave SIGNOFF
+PASS, goals included, and the release runs on the same clone repeated them against the record. The grade's
+column comes from run GS1, its whole sign-off with `--record` on layout G6 at commit 241afbd in the working
+checkout, and from its own checks on the same layout (runs/grade_layout.rst). GS1 gave SIGNOFF PASS, goals
+included; the grade is not yet released.
 
-| target | limit | frozen build (S9) | ECO build (E5) | derivative (DS2) |
-| --- | --- | --- | --- | --- |
-| core clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1,111 ps | +63.9 ps | +59.3 ps | +53.1 ps |
-| hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +11.5 ps | +13.6 ps | +8.5 ps |
-| AXI4-Lite clock `axi_clk`, edge-aligned half rate | 2,222 ps | timed with `clk`, in the slack above | same | same |
-| scan shift mode at 100 MHz, setup at SS | 10 ns | +647.5 ps | +646.1 ps | +664.4 ps |
-| port budgets (leg 450, strategy 500, fill 560, AXI 1,200 ps) | as stated | sdc and slack pass, port skew 12.1 ps | sdc and slack pass, port skew 12.9 ps | sdc and slack pass, port skew 7.3 ps |
-| SLVT share of instances | at most 32% | 2.12% | 2.12% | 3.27% |
-| static IR drop per rail, 3 mW per SRAM (estimate) | at most 3% | 1.79% (12.5 mV) at 43.6 mW | 1.79% (12.5 mV) at 43.8 mW | 1.94% (13.6 mV) at 58.8 mW |
-| throughput, strategies that fit the lanes | at least 950 evaluations per 1,000 cycles | 970 | same RTL and bench | 972 (1 to 4 legs) |
-| leg update to lock grant, no contention | at most 14 cycles | 14 (13 for one or two legs) | same RTL and bench | 13 for 1 to 4 legs |
-| banned cells (kit update) | 0 | 0 | 0 | 0 |
-| instances | about 50,000 (estimate); cap 100,000 at four lanes | 68,132 synthesized, 78,358 placed | 78,384 placed | 74,633 synthesized, 86,429 placed |
-| ECO headroom: setup at SS, hold at FF, density | 40 ps, 10 ps, under 70% | 63.9 ps, 11.5 ps, 59.3% | n/a | n/a (no ECO) |
-| outline (die area goal) | 30,561 um2; 37,789 um2 at four lanes | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen | 37,788.7 um2 |
+| target | limit | frozen build (S9) | ECO build (E5) | derivative (DS2) | 1.0 GHz grade (GS1) |
+| --- | --- | --- | --- | --- | --- |
+| core clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1,111 ps; 1,000 ps for the grade | +63.9 ps | +59.3 ps | +53.1 ps | +33.6 ps |
+| hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +11.5 ps | +13.6 ps | +8.5 ps | +8.8 ps |
+| AXI4-Lite clock `axi_clk`, edge-aligned half rate | 2,222 ps; 2,000 ps for the grade | timed with `clk`, in the slack above | same | same | same; crossing within 9.8 ps at SS, TT and FF |
+| SRAM timing | typical view only | 10% derate | 10% derate | 10% derate | derived derates 1.591 late, 0.668 early, 1.050 on hold checks |
+| scan shift mode at 100 MHz, setup at SS | 10 ns | +647.5 ps | +646.1 ps | +664.4 ps | +583.0 ps |
+| port budgets (leg 450, strategy 500, fill 560, AXI 1,200 ps) | as stated | sdc and slack pass, port skew 12.1 ps | sdc and slack pass, port skew 12.9 ps | sdc and slack pass, port skew 7.3 ps | sdc and slack pass, port skew 10.9 ps |
+| SLVT share of instances | at most 32% | 2.12% | 2.12% | 3.27% | 7.93% |
+| static IR drop per rail, 3 mW per SRAM (estimate) | at most 3% | 1.79% (12.5 mV) at 43.6 mW | 1.79% (12.5 mV) at 43.8 mW | 1.94% (13.6 mV) at 58.8 mW | 2.12% (14.9 mV) at 64.6 mW |
+| throughput, strategies that fit the lanes | at least 950 evaluations per 1,000 cycles | 970 | same RTL and bench | 972 (1 to 4 legs) | 972 at 1.0 ns |
+| leg update to lock grant, no contention | at most 14 cycles | 14 (13 for one or two legs) | same RTL and bench | 13 for 1 to 4 legs | 13 |
+| banned cells (kit update) | 0 | 0 | 0 | 0 | 0 |
+| instances | about 50,000 (estimate); cap 100,000 at four lanes | 68,132 synthesized, 78,358 placed | 78,384 placed | 74,633 synthesized, 86,429 placed | 75,203 synthesized, 88,095 placed |
+| ECO headroom: setup at SS, hold at FF, density | 40 ps, 10 ps, under 70% | 63.9 ps, 11.5 ps, 59.3% | n/a | n/a (no ECO) | n/a (no ECO) |
+| outline (die area goal) | 30,561 um2; 37,789 um2 at four lanes | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen | 37,788.7 um2 | 37,788.7 um2, the derivative's outline, pins, macros and grid |
+| global route before detailed routing | no overflow (grade) | not a target | not a target | 0 | 1 edge on M4 (open) |
 
 Release 1.1 is commit bbb05b6. On one fresh clone built by make from an empty build folder, `make signoff`
 recorded runs S9, E5 and DS2 (SIGNOFF PASS on all three, figures equal to the committed record), and `make
 signoff SIGNOFF_FLAGS=--release` then gave SIGNOFF PASS for the frozen build (S10), the ECO build (E6) and the
 derivative (DS3) against the record, with every own check and self-test passing, 30 of 30 (runs/release.rst).
 It adds the four-lane derivative to release 1.0.1 (commit 4b419d4), whose frozen and ECO builds it keeps byte for
-byte. The later commits add the clock estimate comparison and path-independent stage stamps, and update the
-records.
+byte. The later commits add the clock estimate comparison, path-independent stage stamps, a content-stamped kit
+update and the 1.0 GHz grade. Release 1.2, with the grade, has not been made yet: the grade's whole sign-off
+passed in the working checkout, not on a fresh clone with the release bars.
 
 ## Repository
 
@@ -56,8 +64,8 @@ records.
 | rtl/ | the RTL, one module per file, with SRAM wrappers under rtl/sram/ and own SRAM models under rtl/models/; `leg_matcher_4lane.sv` sets the derivative's lane count |
 | tb/ | the self-checking testbench, its reference model and the four-state reset bench |
 | model/ | two Murphi models of the lock, stale, queue and commit rules |
-| constraints/ | the SDC of each mode (`func`, `shift`), the flow's copy and the views' copy |
-| flow/ | floorplan, macro, pin, grid, scan, clock-tree and routing scripts, the hand-off views and the flow settings; flow/leg_matcher_4lane/ holds the derivative's plan, settings and grid, and flow/derivative.mk its build |
+| constraints/ | the SDC of each mode (`func`, `shift`), the flow's copy and the views' copy; constraints/leg_matcher_4lane_1g/ holds the grade's, with its synthesis margin and the generated SRAM derates |
+| flow/ | floorplan, macro, pin, grid, scan, clock-tree and routing scripts, the hand-off views and the flow settings; flow/leg_matcher_4lane/ holds the derivative's plan, settings and grid, flow/leg_matcher_4lane_1g/ the grade's settings, and flow/derivative.mk the build of both |
 | eco/ | the kit-update views, their check, and the ECO's stages on the frozen database |
 | scripts/ | own checks: floorplan and scan targets, SLVT share, scan shift, four-state reset, frozen macros and grid, banned instances, size by unit; the floorplan picture and the SPEF comparison |
 | signoff/ | the sign-off configurations of the frozen, ECO and derivative builds, the updated corners and the locked limits |
@@ -75,12 +83,15 @@ reruns when the content of its inputs changes.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI checks, below |
-| `make` | synthesis to the frozen GDS, the updated kit views, the ECO, the derivative's GDS and the hand-off views of the ECO and the derivative |
-| `make signoff` | all three builds, the whole sign-off command on each with `--record`, then the own checks of each and their self-tests |
+| `make` | synthesis to the frozen GDS, the updated kit views, the ECO, the GDS of the derivative and of the grade, and the hand-off views of the ECO, the derivative and the grade |
+| `make signoff` | all four builds, the whole sign-off command on each with `--record`, then the own checks of each and their self-tests |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, against the committed record |
 | `make model` | the protocol models, outside CI (`make model-faults` shows each fix's counterexample) |
 | `make size-by-unit` | the cells and registers of each unit, from a synthesis with every module kept |
 | `make clock-error`, `make clock-error-4lane` | the clock tree step's estimate of `clk` at the crossing against the extraction, step by step |
+| `make NAME-1g` | any derivative target `NAME-4lane` for the 1.0 GHz grade, such as `final-1g`, `report-clocks-1g` or `endpoints-1g` (failing setup endpoints by unit) |
+| `make macro-derates` | the SRAM derates from the kit's Liberty, compared with the committed fragment |
+| `make report-macro-paths` | the released builds' SRAM paths under their own derates and the derived ones (`MACRO_PATHS_ROOT` names a checkout with built layouts) |
 
 `make test` runs these steps:
 
@@ -96,6 +107,11 @@ reruns when the content of its inputs changes.
 | `equiv-4lane` | derivative | the equivalence proof of its placed netlist |
 | `ci-early-4lane` | derivative | sign-off's early checks of its placed DEF |
 | `check-floorplan-4lane-selftest` | derivative | the floorplan check refuses a core one row short of the plan |
+| `ci-function-1g` | grade | sign-off's lock, design and bench at 1.0 ns |
+| `ci-flow-1g` | grade | the flow through placement, with the same checks against the derivative's plan |
+| `equiv-1g` | grade | the equivalence proof of its placed netlist |
+| `ci-early-1g` | grade | sign-off's early checks of its placed DEF, with the SRAM derates |
+| `macro-derates`, `macro-derates-selftest` | grade | the derates match the installed kit; a Liberty without a hold arc is refused |
 
 ## Decisions
 
@@ -114,6 +130,11 @@ reruns when the content of its inputs changes.
   series-map channel and the leg gap, its grid doubles M7 and tightens M8, the placer aims its trial route at 90%,
   and the tree builder prices the clock trunks on M6 and M7, where they are routed (doc/plan.rst, Four-lane
   derivative).
+- The 1.0 GHz grade keeps the derivative's RTL, plan, pins, macros and grid. A trial at 1,000 ps found no path
+  that needed restructuring (runs/grade_layout.rst). Synthesis times it with late derates 5% over layout's,
+  setup is repaired on the placement before the clock tree, the tree prices clock trunks at their extracted
+  capacitance, and the placer swells crowded bins more steeply. The SRAM arcs take derates derived from the
+  kit's flops (1.591 late, 0.668 early, 1.050 on hold checks, runs/macro_paths.rst), in place of 10%.
 
 ## RTL freeze
 
@@ -124,6 +145,14 @@ for byte as before.
 
 ## Open
 
+- Release 1.2 is not made: the record and release runs of all four configurations on a fresh clone are still to
+  be run. The grade signed off once, in the working checkout (GS1).
+- The grade's flow global route ends one M4 edge over the adjusted capacity (G6), on an M5 strap column in the
+  read logic of the leg book's `nonempty` flags; detailed routing has no violation. Three placer settings and a
+  synthesis margin were tried, and the best layout (G5) had none until the restitch fix moved two cells.
+- Under the grade's derived SRAM derates, the released builds miss setup on the leg-book reads into lane 1's
+  triple price (run MD1, runs/macro_paths.rst): frozen -29.5 ps (10 endpoints), ECO -34.8 ps (12), derivative
+  -10.1 ps (11). They stay signed off under their own 10% derates; these figures are estimates.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates in every build.
 - The instance count, 68,132 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
   plan shows where the estimate was short.
@@ -138,7 +167,8 @@ for byte as before.
   in the frozen block), mostly because the estimate gives clock wires more capacitance per micron than
   extraction does (`make clock-error-4lane`, runs/derivative_layout.rst). The `axi_clk` balance is therefore off
   by that much after routing (13.8 ps at SS in the derivative), and 1.6 ps of the derivative's error is not
-  traced. Pricing clock wire at its extracted capacitance would change the signed-off clock trees.
+  traced. Pricing clock wire at its extracted capacitance would change the signed-off clock trees; the grade
+  does so, and its crossing stays within 9.8 ps after routing.
 - The derivative's routing margin is thin: the slot vectors' prefix networks still crowd the rows under the limit
   macro (95% of what fits at the tightest spot).
 - Sign-off's extraction grounds a coupling piece under 0.1 fF on one of its two nets only, so a per-net comparison
