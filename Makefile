@@ -74,8 +74,8 @@ test ci:
 		ci-function-1g ci-flow-1g equiv-1g ci-early-1g macro-derates macro-derates-selftest
 
 # SIGN-OFF
-# The frozen build on the kit as installed, the ECO, the four-lane derivative and its 1.0 GHz grade on the updated kit: each
-# configuration of the command, then the project's own checks of what it does not measure, and their self-tests. The command
+# The frozen build on the kit as installed, the ECO, the four-lane derivative and its 1.0 GHz grade on the
+# updated kit: each configuration of the command, then the project's own checks of what it does not measure, and their self-tests. The command
 # records its figures in runs/signoff.csv. A release run compares them with the committed record instead, and
 # the command refuses both at once, so it is made with SIGNOFF_FLAGS=--release after a recorded run.
 SIGNOFF_FLAGS ?= --record
