@@ -46,6 +46,8 @@ No path needs a register or a different structure: every endpoint below -50 ps i
 threshold swaps, and the lock table and grant loop never appeared in the list. So no restructuring was added,
 and the grade's RTL is the derivative's.
 
+The placed picture is that of the final placement (G5 and G6), and the routed one at the end is G6's.
+
 .. image:: leg_matcher_4lane_1g_placed.png
 
 Means

@@ -14,7 +14,9 @@ footprint.
 
 The picture is drawn by `make floorplan-picture` from the ECO build's DEF; the routed layout is in
 runs/leg_matcher_eco.png. The same target drew the derivative's floorplan, which the grade shares, from its
-release 1.1 DEF (runs/leg_matcher_4lane_floorplan.png).
+release 1.1 DEF:
+
+![Floorplan of the four-lane derivative and its 1.0 GHz grade: twelve macros along the north edge](runs/leg_matcher_4lane_floorplan.png)
 
 ## Targets and results
 
