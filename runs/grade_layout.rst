@@ -189,6 +189,20 @@ four-state reset on the RTL and the final netlist, the clock report with its bou
 which only ranks layouts), the macro derates against the kit, and the self-tests of the derates, scan, reset,
 clock bounds and floorplan checks.
 
+Release bars on a fresh clone (GR1)
+-----------------------------------
+
+A fresh clone of commit f115001 with an empty build folder built the grade by ``make final-1g`` (12 minutes at
+eight threads) with a final DEF, netlist and SPEF byte-identical to G6's (md5 c5f2a343..., dc62306f...,
+6a0a9915...). ``make signoff-1g-command SIGNOFF_FLAGS=--release`` on it took 52 minutes, beside a CI run::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS leg_matcher_4lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare outside the project's own folder. The figures equal GS1's, and the grade's
+13 own checks and self-tests passed again on the same clone. This is the grade alone: the record and release
+runs of all four configurations together, which release 1.2 asks for, were not made.
+
 .. image:: leg_matcher_4lane_1g_routed.png
 
 Not done or not checked here: useful skew, the flow's vectorless drop on these databases, and the last global

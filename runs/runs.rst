@@ -66,6 +66,7 @@ G5     4       placement    +24.7      0         n/a       0         n/a       7
 G5     4       final        +32.8      0         +9.5      0         0         75.2k  19,115       `grade_layout`_
 G6     4       final        +30.9      0         +9.3      1         0         75.2k  19,115       `grade_layout`_
 GS1    4       whole        +33.6      0         +8.8      n/a       0         75.2k  19,115       `grade_layout`_
+GR1    4       release      +33.6      0         +8.8      n/a       0         75.2k  19,115       `grade_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own

@@ -29,7 +29,8 @@ from the own checks of the same `make signoff` (runs/release.rst, section Releas
 PASS, goals included, and the release runs on the same clone repeated them against the record. The grade's
 column comes from run GS1, its whole sign-off with `--record` on layout G6 at commit 241afbd in the working
 checkout, and from its own checks on the same layout (runs/grade_layout.rst). GS1 gave SIGNOFF PASS, goals
-included; the grade is not yet released.
+included, and the release bars on a fresh clone of commit f115001 repeated it (GR1), with the layout byte for
+byte the same; the grade is not yet released.
 
 | target | limit | frozen build (S9) | ECO build (E5) | derivative (DS2) | 1.0 GHz grade (GS1) |
 | --- | --- | --- | --- | --- | --- |
@@ -55,8 +56,7 @@ signoff SIGNOFF_FLAGS=--release` then gave SIGNOFF PASS for the frozen build (S1
 derivative (DS3) against the record, with every own check and self-test passing, 30 of 30 (runs/release.rst).
 It adds the four-lane derivative to release 1.0.1 (commit 4b419d4), whose frozen and ECO builds it keeps byte for
 byte. The later commits add the clock estimate comparison, path-independent stage stamps, a content-stamped kit
-update and the 1.0 GHz grade. Release 1.2, with the grade, has not been made yet: the grade's whole sign-off
-passed in the working checkout, not on a fresh clone with the release bars.
+update and the 1.0 GHz grade. Release 1.2, with the grade, has not been made yet.
 
 ## Repository
 
@@ -147,8 +147,9 @@ for byte as before.
 
 ## Open
 
-- Release 1.2 is not made: the record and release runs of all four configurations on a fresh clone are still to
-  be run. The grade signed off once, in the working checkout (GS1).
+- Release 1.2 is not made: the record and release runs of all four configurations together on one fresh clone
+  are still to be run. The grade alone signed off with `--record` in the working checkout (GS1) and with the
+  release bars on a fresh clone (GR1).
 - The grade's flow global route ends one M4 edge over the adjusted capacity (G6), on an M5 strap column in the
   read logic of the leg book's `nonempty` flags; detailed routing has no violation. Three placer settings and a
   synthesis margin were tried, and the best layout (G5) had none until the restitch fix moved two cells.
