@@ -75,21 +75,32 @@ test ci:
 
 # SIGN-OFF
 # The frozen build on the kit as installed, the ECO, the four-lane derivative and its 1.0 GHz grade on the
-# updated kit: each configuration of the command, then the project's own checks of what it does not measure, and their self-tests. The command
-# records its figures in runs/signoff.csv. A release run compares them with the committed record instead, and
-# the command refuses both at once, so it is made with SIGNOFF_FLAGS=--release after a recorded run.
+# updated kit: the command on each configuration in turn, one at a time, and beside them the project's own checks
+# of what it does not measure, with their self-tests, which read only the built layouts. The command records its
+# figures in runs/signoff.csv. A release run compares them with the committed record instead, and the command
+# refuses both at once, so it is made with SIGNOFF_FLAGS=--release after a recorded run. The own checks' log is
+# printed after the command's; each list ends with its count line, and either list failing fails the target.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_COMMANDS := signoff-command signoff-eco-command signoff-4lane-command signoff-1g-command
+OWN_CHECKS := check-slvt check-scan check-reset report-clocks \
+	check-kit-update check-frozen check-banned check-slvt-eco check-scan-eco check-reset-eco \
+	report-clocks-eco check-scan-selftest check-slvt-selftest check-reset-selftest check-kit-update-selftest \
+	check-frozen-selftest check-banned-selftest \
+	check-floorplan-4lane check-slvt-4lane check-banned-4lane check-scan-4lane \
+	check-reset-4lane report-clocks-4lane ir-drop-4lane check-floorplan-4lane-selftest check-scan-4lane-selftest \
+	check-reset-4lane-selftest \
+	macro-derates check-floorplan-1g check-slvt-1g check-banned-1g check-scan-1g check-reset-1g \
+	report-clocks-1g ir-drop-1g macro-derates-selftest check-scan-1g-selftest check-reset-1g-selftest \
+	report-clocks-1g-selftest
+OWN_CHECKS_LOG = $(BUILD)/own_checks.log
 signoff: final eco handoff final-4lane final-1g
-	scripts/run_checks.sh signoff-command check-slvt check-scan check-reset report-clocks \
-		signoff-eco-command check-kit-update check-frozen check-banned check-slvt-eco check-scan-eco check-reset-eco \
-		report-clocks-eco check-scan-selftest check-slvt-selftest check-reset-selftest check-kit-update-selftest \
-		check-frozen-selftest check-banned-selftest \
-		signoff-4lane-command check-floorplan-4lane check-slvt-4lane check-banned-4lane check-scan-4lane \
-		check-reset-4lane report-clocks-4lane ir-drop-4lane check-floorplan-4lane-selftest check-scan-4lane-selftest \
-		check-reset-4lane-selftest \
-		signoff-1g-command macro-derates check-floorplan-1g check-slvt-1g check-banned-1g check-scan-1g check-reset-1g \
-		report-clocks-1g ir-drop-1g macro-derates-selftest check-scan-1g-selftest check-reset-1g-selftest \
-		report-clocks-1g-selftest
+	@rm -f $(OWN_CHECKS_LOG)
+	scripts/run_checks.sh $(OWN_CHECKS) > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
+	scripts/run_checks.sh $(SIGNOFF_COMMANDS); commands=$$?; \
+	wait $$checks; own=$$?; \
+	echo "=== own checks ($(OWN_CHECKS_LOG))"; cat $(OWN_CHECKS_LOG); \
+	echo "sign-off commands: exit $$commands; own checks: exit $$own"; \
+	[ $$commands -eq 0 ] && [ $$own -eq 0 ]
 
 signoff-command:
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)

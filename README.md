@@ -86,7 +86,7 @@ reruns when the content of its inputs changes.
 | --- | --- |
 | `make test` | the CI checks, below |
 | `make` | synthesis to the frozen GDS, the updated kit views, the ECO, the GDS of the derivative and of the grade, and the hand-off views of the ECO, the derivative and the grade |
-| `make signoff` | all four builds, the whole sign-off command on each with `--record`, then the own checks of each and their self-tests |
+| `make signoff` | all four builds, then the whole sign-off command on each with `--record`, one configuration at a time, and beside it the own checks of every build and their self-tests (their log, build/own_checks.log, is printed at the end) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, against the committed record |
 | `make model` | the protocol models, outside CI (`make model-faults` shows each fix's counterexample) |
 | `make size-by-unit` | the cells and registers of each unit, from a synthesis with every module kept |
