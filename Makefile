@@ -81,6 +81,9 @@ test ci:
 # refuses both at once, so it is made with SIGNOFF_FLAGS=--release after a recorded run. The own checks' log is
 # printed after the command's; each list ends with its count line, and either list failing fails the target.
 SIGNOFF_FLAGS ?= --record
+# Eight workers for each whole run: the grade's record at eight (GS2, 47 minutes) repeated every figure of the
+# same layout at four (GS1); the record runs at four took 74 to 90 minutes a configuration on the same machine.
+SIGNOFF_THREADS := 8
 SIGNOFF_COMMANDS := signoff-command signoff-eco-command signoff-4lane-command signoff-1g-command
 OWN_CHECKS := check-slvt check-scan check-reset report-clocks \
 	check-kit-update check-frozen check-banned check-slvt-eco check-scan-eco check-reset-eco \
@@ -103,10 +106,10 @@ signoff: final eco handoff final-4lane final-1g
 	[ $$commands -eq 0 ] && [ $$own -eq 0 ]
 
 signoff-command:
-	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-eco-command:
-	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # The hand-off views are those of the ECO database, of the derivative and of its 1.0 GHz grade.
 handoff: handoff-eco handoff-4lane handoff-1g

@@ -327,7 +327,7 @@ handoff-4lane: $(DERIVATIVE_FINAL)/$(DERIVATIVE).def $(DERIVATIVE_FINAL)/$(DERIV
 
 # SIGN-OFF
 signoff-4lane-command:
-	signoff run signoff/$(DERIVATIVE_LEVEL).toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DERIVATIVE_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # ENDPOINTS BY UNIT
 # Setup endpoints at SS below 0 and below 5% of the period, by unit, on the placed or clock-tree database.
