@@ -262,11 +262,82 @@ from the repository's root, and update the records. With the new stamps, a fresh
 derivative layouts again with the same DEF files (md5 compared), and a clone in another folder given a copy of
 that build folder reran no stage.
 
+Release 1.2, record runs
+------------------------
+
+Release 1.2 adds the 1.0 GHz grade (runs/grade_layout.rst) and changes neither the frozen build, the ECO nor the
+derivative. Its record runs used one fresh clone of commit 86baf89 with an empty build folder. make built the four
+layouts first, at eight flow threads: the updated kit views, then the frozen and ECO chain beside the derivative
+and grade chain (13.5 minutes). ``make signoff`` then ran the command with ``--record`` on each configuration at
+four workers, one at a time, with the own checks beside it.
+
+Every layout is byte for byte that of its last release (md5 compared on the clone): the frozen build's DEF
+(2908f644...), final netlist (cb97f932...) and flow extraction 6_final.spef (4e5651d6...) those of release 1.0,
+the ECO's DEF (42628993...) that of release 1.0.1, the derivative's DEF (eba04962...) that of release 1.1, and the
+grade's DEF (c5f2a343...), final netlist (dc62306f...) and flow extraction (6a0a9915...) those of G6, GS1 and GR1.
+
+- S11 (frozen): SIGNOFF PASS, 27 checks passed, 90 minutes, of which the first 15 ran beside the own checks.
+- E7 (ECO): SIGNOFF PASS, 28 passed, ``frozen`` among them, 74 minutes.
+- DS4 (derivative): SIGNOFF PASS, 27 passed, goals included, 80 minutes. The default mutant draw caught 28 of
+  30 and 18 of 20, against 29 of 30 in DS2: mutant 16 (``~macro_we`` stuck at 1 in the series map's
+  ``read_issued``) counted as a survivor, where DS2 and GS2 set it aside. The command's proof that sets it aside
+  runs under a CPU limit of 45 seconds; in GS2 it proved in 26.6 seconds, and in DS4 its log is empty, so on this
+  slower machine the proof ran out of time. The bar held either way; the verdict depends on the machine's speed.
+- GS2 (grade): the ``make signoff`` was stopped once DS4 had passed, and the command ran on the same clone by
+  hand, ``signoff run signoff/leg_matcher_4lane_1g.toml -j 8 --record``: SIGNOFF PASS, 27 passed, goals
+  included, 47 minutes. Its figures equal GS1's (setup +33.6 ps, hold +8.8 ps, 64.6 mW, 972 evaluations, grant
+  at cycle 13; mutant survivors 11, 93 and 108), so eight workers in place of four changed no figure, and make
+  now runs every whole sign-off at eight (commit ed1bdbd).
+- The own checks and self-tests of all four builds passed, 39 of 39, in 15 minutes beside S11.
+- The command wrote the same figures to runs/signoff.csv that commit 86baf89 holds, so the record needed no new
+  commit: S11, E7 and DS4 repeat S9, E5 and DS2 figure for figure, and GS2 repeats GS1.
+
+The command took over twice as long on this machine as in the committed excerpt of an earlier frozen run
+(runs/signoff/summary.txt, 35 minutes; here 90, with the timing audits alone 40 minutes a mode). The release
+run, ``make signoff SIGNOFF_FLAGS=--release`` after the record, was therefore not made after it: release 1.2 is
+not made.
+
+Excerpts of the record runs::
+
+    SIGNOFF PASS leg_matcher: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS leg_matcher_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    figures: bench_evals_per_kcycle=972 bench_grant_latency_cycles=13 bench_cycles=13464 synth_cells=74633
+      die_area_um2=37789 ... power_mw=58.772 setup_slack_ns=0.053057 hold_slack_ns=0.008505
+    SIGNOFF PASS leg_matcher_4lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_evals_per_kcycle=972 bench_grant_latency_cycles=13 bench_cycles=13464 synth_cells=75203
+      die_area_um2=37789 ... power_mw=64.623 period_ns=1 setup_slack_ns=0.033592 hold_slack_ns=0.008758
+    SIGNOFF PASS leg_matcher_4lane_1g: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    checks: 39 passed, 0 failed
+
+Hand-off views per corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make writes each timing view in a session of its own, with only that corner's Liberty loaded, and from the
+views' constraints, which leave out the port driver. On the clone's views the clock-to-output arc of
+``fill_valid`` at the smallest load and slew reads, slow / typical / fast: ECO 480.6 / 352.8 / 278.9 ps, grade
+448.3 / 327.9 / 258.6 ps, so the fast view carries fast delays.
+
+DRC of the grade
+~~~~~~~~~~~~~~~~
+
+GS1 judged the default draw of 78 of the grade's 390 windows. Two more draws ran on the clone's GDS, each with
+``signoff run signoff/leg_matcher_4lane_1g.toml --only drc --seed N`` and its own output folder:
+
+=========  =======  ==========  ============================
+draw       windows  violations  markers of the stock rules
+=========  =======  ==========  ============================
+seed 2     78       0           108,409
+seed 3     78       0           108,691
+=========  =======  ==========  ============================
+
+A draw with seed 4 was stopped unfinished, to give the machine to DS4 and GS2. The draws may overlap, so with GS1's they
+judged at most 234 of the 390 windows.
+
 Not checked
 -----------
 
-- The deck judged three draws of 63 windows each on the frozen layout and on the ECO's, and five of 78 on the
-  derivative's.
+- The deck judged three draws of 63 windows each on the frozen layout and on the ECO's, five of 78 on the
+  derivative's and three of 78 on the grade's.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates.
 - Sign-off's RTL check rests one compare point, ``u_eval_sum.passed``, on random cycles, not a proof.
 - Power and drop use the workload's activity from the bench, which is not the chip's traffic.

@@ -56,7 +56,11 @@ signoff SIGNOFF_FLAGS=--release` then gave SIGNOFF PASS for the frozen build (S1
 derivative (DS3) against the record, with every own check and self-test passing, 30 of 30 (runs/release.rst).
 It adds the four-lane derivative to release 1.0.1 (commit 4b419d4), whose frozen and ECO builds it keeps byte for
 byte. The later commits add the clock estimate comparison, path-independent stage stamps, a content-stamped kit
-update and the 1.0 GHz grade. Release 1.2, with the grade, has not been made yet.
+update and the 1.0 GHz grade. Release 1.2, with the grade, is not made: its record runs on a fresh clone of
+commit 86baf89 gave SIGNOFF PASS for the frozen build (S11), the ECO (E7), the derivative (DS4) and the grade
+(GS2, its command run by hand at eight workers), with figures equal to the committed record, every layout byte
+for byte that of its last release, and every own check passing, 39 of 39; the release run after them was not
+made (runs/release.rst, section Release 1.2, record runs).
 
 ## Repository
 
@@ -147,9 +151,12 @@ for byte as before.
 
 ## Open
 
-- Release 1.2 is not made: the record and release runs of all four configurations together on one fresh clone
-  are still to be run. The grade alone signed off with `--record` in the working checkout (GS1) and with the
-  release bars on a fresh clone (GR1).
+- Release 1.2 is not made. Its record runs on one fresh clone of commit 86baf89 passed for all four: frozen
+  (S11), ECO (E7), derivative (DS4) and grade (GS2); the release run, `make signoff SIGNOFF_FLAGS=--release` on
+  a fresh clone, is still to be made. On the machine of those runs a whole sign-off took 74 to 90 minutes a
+  configuration at four workers, and the grade's 47 at eight, which make now uses. The grade also signed off
+  with `--record` in the working checkout (GS1) and with the release bars on a fresh clone of commit f115001
+  (GR1).
 - The grade's flow global route ends one M4 edge over the adjusted capacity (G6), on an M5 strap column in the
   read logic of the leg book's `nonempty` flags; detailed routing has no violation. Three placer settings and a
   synthesis margin were tried, and the best layout (G5) had none until the restitch fix moved two cells.
@@ -157,15 +164,19 @@ for byte as before.
   triple price (run MD1, runs/macro_paths.rst): frozen -29.5 ps (10 endpoints), ECO -34.8 ps (12), derivative
   -10.1 ps (11). They stay signed off under their own 10% derates; these figures are estimates.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates in every build.
+- CI took 40 min 38 s on a clean clone of commit 86baf89 while S11 ran beside it (16 of 16 passed), over the
+  aim of 20 minutes.
 - The instance count, 68,132 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
   plan shows where the estimate was short.
 - Mutants 95, 99 and 100 of the default draw and 1 and 90 of the draw with seed 2 survive, and the derivative's
   draw leaves three. The plan argues why each changes nothing at the ports or registers within a bench run
   (section Surviving mutants). The test that kills the seed-2 mutant 104 rests on one collision in the bench's
   timing.
+- In the derivative's record run DS4 the mutant draw caught 28 of 30, not 29: the proof that sets mutant 16 aside
+  ran out of its CPU limit on a slower machine (runs/release.rst, section Release 1.2, record runs).
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
-- The DRC deck judges a fifth of the die's windows a draw: three draws on the frozen layout, three on the ECO's
-  and five on the derivative's, all clean, which may overlap.
+- The DRC deck judges a fifth of the die's windows a draw: three draws on the frozen layout, three on the ECO's,
+  five on the derivative's and three on the grade's, all clean, which may overlap.
 - Routed `clk` arrives before the tree builder's estimate at the crossing (12.0 ps at SS in the derivative, 25.2 ps
   in the frozen block), mostly because the estimate gives clock wires more capacitance per micron than
   extraction does (`make clock-error-4lane`, runs/derivative_layout.rst). The `axi_clk` balance is therefore off
