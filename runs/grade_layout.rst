@@ -200,8 +200,8 @@ eight threads) with a final DEF, netlist and SPEF byte-identical to G6's (md5 c5
     SIGNOFF PASS leg_matcher_4lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock check has nothing to compare outside the project's own folder. The figures equal GS1's, and the grade's
-13 own checks and self-tests passed again on the same clone. This is the grade alone: the record and release
-runs of all four configurations together, which release 1.2 asks for, were not made.
+13 own checks and self-tests passed again on the same clone. This is the grade alone; the record and release
+runs of all four configurations together are GS2 and GR2 of release 1.2 (runs/release.rst).
 
 .. image:: leg_matcher_4lane_1g_routed.png
 

@@ -294,8 +294,8 @@ grade's DEF (c5f2a343...), final netlist (dc62306f...) and flow extraction (6a0a
 
 The command took over twice as long on this machine as in the committed excerpt of an earlier frozen run
 (runs/signoff/summary.txt, 35 minutes; here 90, with the timing audits alone 40 minutes a mode). The release
-run, ``make signoff SIGNOFF_FLAGS=--release`` after the record, was therefore not made after it: release 1.2 is
-not made.
+run, ``make signoff SIGNOFF_FLAGS=--release``, was therefore not made on this clone but on a second fresh clone
+of the release commit (section Release 1.2, release runs).
 
 Excerpts of the record runs::
 
@@ -320,24 +320,70 @@ views' constraints, which leave out the port driver. On the clone's views the cl
 DRC of the grade
 ~~~~~~~~~~~~~~~~
 
-GS1 judged the default draw of 78 of the grade's 390 windows. Two more draws ran on the clone's GDS, each with
-``signoff run signoff/leg_matcher_4lane_1g.toml --only drc --seed N`` and its own output folder:
+GS1 judged the default draw of 78 of the grade's 390 windows. Four more draws ran on the record clone's GDS, each
+with ``signoff run signoff/leg_matcher_4lane_1g.toml --only drc --seed N`` and its own output folder:
 
 =========  =======  ==========  ============================
 draw       windows  violations  markers of the stock rules
 =========  =======  ==========  ============================
 seed 2     78       0           108,409
 seed 3     78       0           108,691
+seed 4     78       0           108,535
+seed 5     78       0           108,014
 =========  =======  ==========  ============================
 
-A draw with seed 4 was stopped unfinished, to give the machine to DS4 and GS2. The draws may overlap, so with GS1's they
-judged at most 234 of the 390 windows.
+A first draw with seed 4 was stopped unfinished, to give the machine to DS4 and GS2; seeds 4 and 5 ran to the end
+on the same clone's GDS beside the release runs, at four workers and the lowest priority. The draws may overlap,
+so with GS1's they judged at most all 390 windows, and how many they judged was not counted.
+
+Release 1.2, release runs
+-------------------------
+
+Release 1.2 is commit 025420b, which differs from commit 86baf89 of the record runs only in the sign-off's worker
+count (eight in place of four, commit ed1bdbd) and in the records. Its release run used a second fresh clone, of
+commit 025420b, with an empty build folder. make built the four layouts first, as for the record (kit views, then
+the frozen and ECO chain beside the derivative and grade chain, eight flow threads, 13.6 minutes), and ``make
+signoff SIGNOFF_FLAGS=--release`` then ran the command on each configuration at eight workers, one at a time,
+with the own checks beside the first, 208 minutes in all.
+
+Compared by md5 with the record clone's files, equal: the DEF files of the frozen build (2908f644...), the ECO
+(42628993...), the derivative (eba04962...) and the grade (c5f2a343...); the frozen build's final netlist
+(cb97f932...) and flow extraction (4e5651d6...); the grade's final netlist (dc62306f...) and flow extraction
+(6a0a9915...); and the hand-off views of the ECO, the derivative and the grade: Liberty at three corners, LEF,
+netlist, SPEF at three corners and both modes' constraints. The hand-off GDS files differ only in the date
+fields of the library and structure headers: a record-by-record compare that skips those fields found every
+other record equal.
+
+- S12 (frozen): SIGNOFF PASS, 28 checks passed, the record (18 of 18) among them, 57 minutes.
+- E8 (ECO): SIGNOFF PASS, 29 passed, ``frozen`` and the record among them, 52 minutes.
+- DS5 (derivative): SIGNOFF PASS, 28 passed, goals and the record included, 53 minutes. The mutant draw caught
+  29 of 30 and 18 of 20, as in DS2: the proof that sets mutant 16 aside took 28.3 seconds within its limit of
+  45, where in DS4 it ran out.
+- GR2 (grade): SIGNOFF PASS, 28 passed, goals and the record included, 41 minutes: setup +33.6 ps at SS,
+  hold +8.8 ps at FF, 64.6 mW, 972 evaluations per 1,000 cycles, grant at cycle 13, mutants 29 of 30 and 18 of
+  20 (mutant 16 set aside) with the survivors 11, 93 and 108 of GS1 and GS2.
+- The own checks and self-tests of all four builds passed, 39 of 39, in 12 minutes beside S12.
+
+Every figure of the four runs equals the committed record (runs/signoff.csv), which the command compared.
+
+Excerpts of the release runs::
+
+    SIGNOFF PASS leg_matcher: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leg_matcher_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    figures: bench_evals_per_kcycle=972 bench_grant_latency_cycles=13 bench_cycles=13464 synth_cells=74633
+      die_area_um2=37789 ... power_mw=58.772 setup_slack_ns=0.053057 hold_slack_ns=0.008505
+    SIGNOFF PASS leg_matcher_4lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_evals_per_kcycle=972 bench_grant_latency_cycles=13 bench_cycles=13464 synth_cells=75203
+      die_area_um2=37789 ... power_mw=64.623 period_ns=1 setup_slack_ns=0.033592 hold_slack_ns=0.008758
+    SIGNOFF PASS leg_matcher_4lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    checks: 4 passed, 0 failed
+    checks: 39 passed, 0 failed
 
 Not checked
 -----------
 
 - The deck judged three draws of 63 windows each on the frozen layout and on the ECO's, five of 78 on the
-  derivative's and three of 78 on the grade's.
+  derivative's and five of 78 on the grade's.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates.
 - Sign-off's RTL check rests one compare point, ``u_eval_sum.passed``, on random cycles, not a proof.
 - Power and drop use the workload's activity from the bench, which is not the chip's traffic.

@@ -71,6 +71,10 @@ S11    2       whole        +63.9      0         +11.5     n/a       0         6
 E7     2       whole, ECO   +59.3      0         +13.6     n/a       0         68.1k  15,328       `release`_
 DS4    4       whole        +53.1      0         +8.5      n/a       0         74.6k  19,053       `release`_
 GS2    4       whole        +33.6      0         +8.8      n/a       0         75.2k  19,115       `release`_
+S12    2       release      +63.9      0         +11.5     n/a       0         68.1k  15,328       `release`_
+E8     2       release ECO  +59.3      0         +13.6     n/a       0         68.1k  15,328       `release`_
+DS5    4       release      +53.1      0         +8.5      n/a       0         74.6k  19,053       `release`_
+GR2    4       release      +33.6      0         +8.8      n/a       0         75.2k  19,115       `release`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own

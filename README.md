@@ -29,8 +29,9 @@ from the own checks of the same `make signoff` (runs/release.rst, section Releas
 PASS, goals included, and the release runs on the same clone repeated them against the record. The grade's
 column comes from run GS1, its whole sign-off with `--record` on layout G6 at commit 241afbd in the working
 checkout, and from its own checks on the same layout (runs/grade_layout.rst). GS1 gave SIGNOFF PASS, goals
-included, and the release bars on a fresh clone of commit f115001 repeated it (GR1), with the layout byte for
-byte the same; the grade is not yet released.
+included. With the layout byte for byte the same, the release bars on a fresh clone of commit f115001 (GR1), the
+record run on a fresh clone of commit 86baf89 (GS2) and the release run of release 1.2 on a fresh clone of
+commit 025420b (GR2) repeated every figure of the column.
 
 | target | limit | frozen build (S9) | ECO build (E5) | derivative (DS2) | 1.0 GHz grade (GS1) |
 | --- | --- | --- | --- | --- | --- |
@@ -50,17 +51,25 @@ byte the same; the grade is not yet released.
 | outline (die area goal) | 30,561 um2; 37,789 um2 at four lanes | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen | 37,788.7 um2 | 37,788.7 um2, the derivative's outline, pins, macros and grid |
 | global route before detailed routing | no overflow (grade) | not a target | not a target | 0 | 1 edge on M4 (open) |
 
+Release 1.2 is commit 025420b: it adds the 1.0 GHz grade to release 1.1 and keeps the frozen, ECO and derivative
+layouts byte for byte. Its record runs on a fresh clone of commit 86baf89 gave SIGNOFF PASS for the frozen build
+(S11), the ECO (E7), the derivative (DS4) and the grade (GS2), with figures equal to the committed record; commit
+025420b changes only the sign-off's worker count (eight in place of four) and the records. On a second fresh
+clone, of commit 025420b, built by make from an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS against the record for all four configurations: frozen (S12), ECO (E8), derivative (DS5) and grade
+(GR2, goals included), with every own check and self-test passing, 39 of 39, in 208 minutes in all. The
+DEF files of all four, the frozen build's and the grade's final netlists and flow extractions, and the hand-off
+views' Liberty, LEF, netlists, SPEF and constraints were compared by md5 with the record clone's and are equal;
+the hand-off GDS files differ only in their header dates (runs/release.rst, section Release 1.2, release runs). The grade is signed off by its configuration
+`leg_matcher_4lane_1g` and its column above.
+
 Release 1.1 is commit bbb05b6. On one fresh clone built by make from an empty build folder, `make signoff`
 recorded runs S9, E5 and DS2 (SIGNOFF PASS on all three, figures equal to the committed record), and `make
 signoff SIGNOFF_FLAGS=--release` then gave SIGNOFF PASS for the frozen build (S10), the ECO build (E6) and the
 derivative (DS3) against the record, with every own check and self-test passing, 30 of 30 (runs/release.rst).
 It adds the four-lane derivative to release 1.0.1 (commit 4b419d4), whose frozen and ECO builds it keeps byte for
 byte. The later commits add the clock estimate comparison, path-independent stage stamps, a content-stamped kit
-update and the 1.0 GHz grade. Release 1.2, with the grade, is not made: its record runs on a fresh clone of
-commit 86baf89 gave SIGNOFF PASS for the frozen build (S11), the ECO (E7), the derivative (DS4) and the grade
-(GS2, its command run by hand at eight workers), with figures equal to the committed record, every layout byte
-for byte that of its last release, and every own check passing, 39 of 39; the release run after them was not
-made (runs/release.rst, section Release 1.2, record runs).
+update and the 1.0 GHz grade.
 
 ## Repository
 
@@ -151,12 +160,11 @@ for byte as before.
 
 ## Open
 
-- Release 1.2 is not made. Its record runs on one fresh clone of commit 86baf89 passed for all four: frozen
-  (S11), ECO (E7), derivative (DS4) and grade (GS2); the release run, `make signoff SIGNOFF_FLAGS=--release` on
-  a fresh clone, is still to be made. On the machine of those runs a whole sign-off took 74 to 90 minutes a
-  configuration at four workers, and the grade's 47 at eight, which make now uses. The grade also signed off
-  with `--record` in the working checkout (GS1) and with the release bars on a fresh clone of commit f115001
-  (GR1).
+- Release 1.2's record and release runs were made on two fresh clones, of commits 86baf89 and 025420b, not on
+  one: on this machine the record took 4.9 hours of whole sign-offs and the release 3.5, more than one working
+  session holds. The commits differ only in the sign-off's worker count and the records, and the layouts of both
+  clones are byte for byte the same. The grade's record run GS2 was started by hand after `make signoff` was
+  stopped, at eight workers.
 - The grade's flow global route ends one M4 edge over the adjusted capacity (G6), on an M5 strap column in the
   read logic of the leg book's `nonempty` flags; detailed routing has no violation. Three placer settings and a
   synthesis margin were tried, and the best layout (G5) had none until the restitch fix moved two cells.
@@ -173,10 +181,12 @@ for byte as before.
   (section Surviving mutants). The test that kills the seed-2 mutant 104 rests on one collision in the bench's
   timing.
 - In the derivative's record run DS4 the mutant draw caught 28 of 30, not 29: the proof that sets mutant 16 aside
-  ran out of its CPU limit on a slower machine (runs/release.rst, section Release 1.2, record runs).
+  ran out of its CPU limit of 45 seconds on a slower machine (runs/release.rst, section Release 1.2, record runs).
+  In the release run DS5 it proved in 28.3 seconds and the draw caught 29 of 30, so that verdict depends on the
+  machine's speed.
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
 - The DRC deck judges a fifth of the die's windows a draw: three draws on the frozen layout, three on the ECO's,
-  five on the derivative's and three on the grade's, all clean, which may overlap.
+  five on the derivative's and five on the grade's, all clean, which may overlap.
 - Routed `clk` arrives before the tree builder's estimate at the crossing (12.0 ps at SS in the derivative, 25.2 ps
   in the frozen block), mostly because the estimate gives clock wires more capacitance per micron than
   extraction does (`make clock-error-4lane`, runs/derivative_layout.rst). The `axi_clk` balance is therefore off
