@@ -66,12 +66,25 @@ ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/ci/early
 
 # CI ENTRY
-# The frozen build's function, flow through placement, equivalence and early checks, then the derivative's and
-# the 1.0 GHz grade's, and the macro derates against the installed kit.
+# The frozen build's function, flow through placement, equivalence and early checks, beside the derivative's and
+# the 1.0 GHz grade's and the macro derates against the installed kit. The two lists share only the updated kit
+# views, which are made first; the command runs at four workers in each list, and the flow at its own fixed
+# thread count. The frozen list's log is printed after the other's, each ending with its count line, and either
+# list failing fails the target.
+CI_FROZEN := ci-function ci-flow ci-equiv ci-early check-floorplan-selftest
+CI_DERIVED := ci-function-4lane ci-flow-4lane equiv-4lane ci-early-4lane check-floorplan-4lane-selftest \
+	ci-function-1g ci-flow-1g equiv-1g ci-early-1g macro-derates macro-derates-selftest
+CI_THREADS := 4
+CI_FROZEN_LOG = $(BUILD)/ci_frozen.log
 test ci:
-	scripts/run_checks.sh ci-function ci-flow ci-equiv ci-early check-floorplan-selftest \
-		ci-function-4lane ci-flow-4lane equiv-4lane ci-early-4lane check-floorplan-4lane-selftest \
-		ci-function-1g ci-flow-1g equiv-1g ci-early-1g macro-derates macro-derates-selftest
+	$(MAKE) --no-print-directory kit-update
+	@mkdir -p $(BUILD); rm -f $(CI_FROZEN_LOG)
+	THREADS=$(CI_THREADS) scripts/run_checks.sh $(CI_FROZEN) > $(CI_FROZEN_LOG) 2>&1 & frozen=$$!; \
+	THREADS=$(CI_THREADS) scripts/run_checks.sh $(CI_DERIVED); derived=$$?; \
+	wait $$frozen; first=$$?; \
+	echo "=== frozen build's list ($(CI_FROZEN_LOG))"; cat $(CI_FROZEN_LOG); \
+	echo "derivative and grade: exit $$derived; frozen build: exit $$first"; \
+	[ $$derived -eq 0 ] && [ $$first -eq 0 ]
 
 # SIGN-OFF
 # The frozen build on the kit as installed, the ECO, the four-lane derivative and its 1.0 GHz grade on the

@@ -108,7 +108,8 @@ reruns when the content of its inputs changes.
 | `make macro-derates` | the SRAM derates from the kit's Liberty, compared with the committed fragment |
 | `make report-macro-paths` | the released builds' SRAM paths under their own derates and the derived ones (`MACRO_PATHS_ROOT` names a checkout with built layouts) |
 
-`make test` runs these steps:
+`make test` makes the updated kit views, then runs the frozen build's steps beside those of the derivative and
+the grade, with the sign-off command at four workers in each list:
 
 | step | build | what it checks |
 | --- | --- | --- |
@@ -172,8 +173,11 @@ for byte as before.
   triple price (run MD1, runs/macro_paths.rst): frozen -29.5 ps (10 endpoints), ECO -34.8 ps (12), derivative
   -10.1 ps (11). They stay signed off under their own 10% derates; these figures are estimates.
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates in every build.
-- CI took 40 min 38 s on a clean clone of commit 86baf89 while S11 ran beside it (16 of 16 passed), over the
-  aim of 20 minutes.
+- CI is 24 seconds over its bound of 20 minutes on this machine: with the steps in one list it took 31 min 33 s
+  on a clean clone of commit 5cfc402 on an otherwise idle machine (16 of 16 passed); with the frozen build's list
+  beside the derivative's and grade's it took 20 min 26 s on a clean clone of the same commit with that change
+  (16 of 16). The derivative's and grade's list sets the time, mostly the flow through placement at its fixed
+  eight threads and the grade's early checks (6.5 minutes).
 - The instance count, 68,132 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
   plan shows where the estimate was short.
 - Mutants 95, 99 and 100 of the default draw and 1 and 90 of the draw with seed 2 survive, and the derivative's
