@@ -177,7 +177,8 @@ for byte as before.
   on a clean clone of commit 5cfc402 on an otherwise idle machine (16 of 16 passed); with the frozen build's list
   beside the derivative's and grade's it took 20 min 26 s on a clean clone of the same commit with that change
   (16 of 16). The derivative's and grade's list sets the time, mostly the flow through placement at its fixed
-  eight threads and the grade's early checks (6.5 minutes).
+  eight threads and the grade's early checks (6.5 minutes). The command at eight workers in that list, four in
+  the other, took 23 min 11 s (16 of 16): the lists then contend for the cores, so four in each stays.
 - The instance count, 68,132 synthesized, stays 36% above the estimate of 50,000 at the nearest lane count; the
   plan shows where the estimate was short.
 - Mutants 95, 99 and 100 of the default draw and 1 and 90 of the draw with seed 2 survive, and the derivative's
