@@ -379,6 +379,59 @@ Excerpts of the release runs::
     checks: 4 passed, 0 failed
     checks: 39 passed, 0 failed
 
+Release 1.3, record runs
+------------------------
+
+Release 1.3 hands off the block's second ECO, ``leg_matcher_eco2``, and the derivative's ECO,
+``leg_matcher_4lane_eco`` (runs/handoff_eco.rst), beside the 1.0 GHz grade, and changes none of the superseded
+layouts. Its record runs used a fresh clone of commit 965b828 with an empty build folder. make built every layout
+first, at eight flow threads: the updated kit views, then the frozen, ECO and second-ECO chain beside the
+derivative, derivative-ECO and grade chain, with the hand-off views of both releases (16.7 minutes; a second clone,
+for the release runs, was built at the same time). ``make signoff`` then ran the command with ``--record`` on each
+hand-off configuration at eight workers, one at a time, with the own checks beside the first, 150 minutes in
+all.
+
+- HS4 (``leg_matcher_eco2``): SIGNOFF PASS, 28 checks passed, ``frozen`` and goals among them, 43 minutes:
+  setup +12.0 ps at SS, hold +11.6 ps at FF, 43.8 mW, drop 1.79%, 970 evaluations, grant at cycle 14, mutants
+  100%, 101 cells resized and none moved, added or rerouted.
+- HS5 (``leg_matcher_4lane_eco``): SIGNOFF PASS, 28 passed, ``frozen`` and goals among them, 53 minutes:
+  setup +12.4 ps at SS, hold +6.9 ps at FF, 58.8 mW, drop 1.94%, 972 evaluations, grant at cycle 13, 52 cells
+  resized and none moved, added or rerouted.
+- GS3 (``leg_matcher_4lane_1g``): SIGNOFF PASS, 27 passed, goals among them, 51 minutes: setup +33.6 ps at SS,
+  hold +8.8 ps at FF, 64.6 mW, drop 2.12%, 972 evaluations per 1,000 cycles, grant at cycle 13. The mutant draw
+  caught 28 of 30, not 29: mutant 16 (``~macro_we`` stuck at 1 in the series map's ``read_issued``) counted as a
+  survivor, where GS1, GS2 and GR2 set it aside, as in DS4 of release 1.2. The bar of 85% held; the score is
+  not a recorded figure.
+- The own checks and self-tests of all six builds passed, 55 of 55, in 13 minutes beside HS4.
+- The command wrote the same figures to runs/signoff.csv that commit 965b828 holds (git reports no change), so the
+  record needed no new commit: HS4 repeats HS3 and HS5 repeats HS2 in every recorded figure. Their reports'
+  other figures (102 each: slacks at every corner and mode, power, drop, mutant scores, DRC markers) were
+  compared with HS1's and HS2's and differ only in the RTL simulation's run time. GS3 repeats GS1 and GS2 in
+  every recorded figure.
+- The lock check is not applicable in a clone outside the working checkout, as in release 1.2's runs; ``signoff
+  lock`` in the working checkout gave LOCK PASS (9 files), and HS1, HS2 and HS3 passed ``lock`` (3 items).
+- The derivative ECO's draw in HS5 set mutant 16 aside by the command's rule, without a proof, and redrew, as
+  in HS2 (29 of 30 caught); the grade's draw in GS3 did not (above).
+
+Compared by md5 on the clone, every superseded layout is byte for byte that of release 1.2 (the clone of commit
+025420b): the DEF files of the frozen build (2908f644...), the ECO (42628993...), the derivative (eba04962...) and
+the grade (c5f2a343...); the final netlists and flow extractions of the frozen build (cb97f932..., 4e5651d6...),
+the derivative (1f044934..., e6788bc7...) and the grade (dc62306f..., 6a0a9915...); the ECO's netlist
+(035f988e...); and the hand-off views of the ECO, the derivative and the
+grade: Liberty at three corners, LEF, netlist, SPEF at three corners and both modes' constraints. Their GDS files
+(final and hand-off) differ from release 1.2's only in the date fields of the library and structure headers: a
+record-by-record compare that skips only those fields, seen to report a difference on a copy with one coordinate
+byte changed, found every other record equal. The two hand-off ECOs are byte for byte those signed off in the
+working checkout: ``leg_matcher_eco2`` DEF d9fe9386..., netlist a2232b0e..., extraction cd25a4c1...;
+``leg_matcher_4lane_eco`` DEF 39533392..., netlist 97290319..., extraction 3ba7c9e6.... Since the superseded
+layouts are unchanged, their release 1.2 verdicts stand: S12 (frozen), E8 (ECO) and DS5 (derivative), and GR2 for
+the grade beside release 1.3's own runs of it.
+
+The hand-off ECOs' views were written as release 1.2's, one corner a session with only that corner's Liberty,
+from the views' constraints without a port driver. The clock-to-output arc of ``fill_valid`` at the smallest load
+and slew reads, slow / typical / fast: ``leg_matcher_eco2`` 480.6 / 352.8 / 278.9 ps (the ECO's, since no swap
+touched it), ``leg_matcher_4lane_eco`` 467.6 / 347.3 / 277.7 ps, so the fast views carry fast delays.
+
 Not checked
 -----------
 
