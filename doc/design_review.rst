@@ -372,8 +372,9 @@ transfer, and minor otherwise.
        ``make signoff-superseded`` on the frozen, ECO and derivative builds. Release 1.3 compares the
        superseded builds with release 1.2 (DEF, netlists, flow SPEF and views by md5, GDS record by record
        without header dates), and their release 1.2 verdicts stand where they are equal.
-     - the Makefile's ``signoff`` and ``signoff-superseded`` targets; release 1.3's record, release and
-       comparison are still open (README, Open items)
+     - the Makefile's ``signoff`` and ``signoff-superseded`` targets; release 1.3 on fresh clones of commit
+       965b828: record runs HS4, HS5 and GS3 and release runs HR1, HR2 and GR3, SIGNOFF PASS, and the
+       superseded builds equal to release 1.2 (runs/release.rst, sections Release 1.3)
    * - T4
      - The views' sessions, without a port driver, read +4.62 ps at FF on a strategy input of the ECO build, a
        path with no macro on it, so a +5 ps hold margin on every copy of the constraints already fails.
@@ -390,7 +391,7 @@ transfer, and minor otherwise.
        ``constraints/derived_derates`` given by a variable. The released ECO's scripts and constraints keep
        their bytes.
      - the swap stage's own report of the failing path before it acts (HE1 -34.77 ps, HD1 -10.12 ps); the
-       released ECO's DEF against release 1.2's by md5 (release 1.3, open)
+       released ECO's DEF against release 1.2's by md5, equal in release 1.3's clones (42628993...)
    * - T6
      - The levels' limits bar a typical-view derate of 10% only, so a later edit that sources the 10% lines
        again in a hand-off build would still give SIGNOFF PASS.

@@ -17,7 +17,8 @@ into ``build/leg_matcher/eco2/handoff/``, ``build/leg_matcher_4lane/eco/handoff/
 ``build/leg_matcher_4lane_1g/handoff/``, building what they start from first if needed. The views of releases
 1.0.1 (the kit-update ECO, ``build/leg_matcher/eco/handoff/``) and 1.1 (the derivative,
 ``build/leg_matcher_4lane/handoff/``) stay buildable with ``make handoff-superseded`` and are superseded. None of
-them is committed. The file names below are those of every build of this block; the derivative's and the
+them is committed. Release 1.3 (commit 965b828) signed off the three hand-off builds on fresh clones
+(runs/release.rst, sections Release 1.3). The file names below are those of every build of this block; the derivative's and the
 grade's start with ``leg_matcher_4lane``.
 
 =====================================  ============================================================================

@@ -411,7 +411,8 @@ all.
 - The lock check is not applicable in a clone outside the working checkout, as in release 1.2's runs; ``signoff
   lock`` in the working checkout gave LOCK PASS (9 files), and HS1, HS2 and HS3 passed ``lock`` (3 items).
 - The derivative ECO's draw in HS5 set mutant 16 aside by the command's rule, without a proof, and redrew, as
-  in HS2 (29 of 30 caught); the grade's draw in GS3 did not (above).
+  in HS2 (29 of 30 caught); the grade's draw in GS3 did not (above), nor did the derivative ECO's in the release
+  run HR2.
 
 Compared by md5 on the clone, every superseded layout is byte for byte that of release 1.2 (the clone of commit
 025420b): the DEF files of the frozen build (2908f644...), the ECO (42628993...), the derivative (eba04962...) and
@@ -432,11 +433,73 @@ from the views' constraints without a port driver. The clock-to-output arc of ``
 and slew reads, slow / typical / fast: ``leg_matcher_eco2`` 480.6 / 352.8 / 278.9 ps (the ECO's, since no swap
 touched it), ``leg_matcher_4lane_eco`` 467.6 / 347.3 / 277.7 ps, so the fast views carry fast delays.
 
+Release 1.3, release runs
+-------------------------
+
+Release 1.3 is commit 965b828, the commit of both clones. Its release run used the second fresh clone, with an
+empty build folder, built by make at the same time as the first (kit views, then the two chains side by side,
+eight flow threads, 16.9 minutes). Once the record runs had ended and left runs/signoff.csv unchanged, ``make
+signoff SIGNOFF_FLAGS=--release`` ran the command on each hand-off configuration at eight workers, one at a time,
+with the own checks beside the first, 170 minutes in all. Two extra DRC draws ran beside HR1 and the start of
+HR2 on the record clone, at four workers and the lowest priority (below).
+
+Compared by md5 with the record clone's files, equal: the DEF and final netlist of all six layouts, the flow
+extractions of the frozen build, the derivative and the grade, the hand-off ECOs' extractions, and every
+hand-off view (Liberty at three corners, LEF, netlist, SPEF at three corners, both modes' constraints) of the
+five hand-off folders, release 1.3's and the superseded ones. The GDS files of ``leg_matcher_eco2`` are byte for byte equal; every
+other GDS differs only in the header dates (record-by-record compare, as above).
+
+- HR1 (``leg_matcher_eco2``): SIGNOFF PASS, 29 checks passed, ``frozen``, goals and the record (18 of 18) among
+  them, 53 minutes: every figure of HS4 and HS1.
+- HR2 (``leg_matcher_4lane_eco``): SIGNOFF PASS, 29 passed, ``frozen``, goals and the record among them, 51
+  minutes: every figure of HS5 and HS2 but the mutant score, 28 of 30 in place of 29 (mutant 16 counted a
+  survivor, above).
+- GR3 (``leg_matcher_4lane_1g``): SIGNOFF PASS, 28 passed, goals and the record among them, 60 minutes: each
+  one of GS3's 97 report figures but the RTL simulation's run time, mutants 28 of 30 with mutant 16 a
+  survivor, as in GS3.
+- The own checks and self-tests of all six builds passed, 55 of 55, in 16 minutes beside HR1.
+
+Every recorded figure of the three runs equals the committed record (runs/signoff.csv), which the command
+compared.
+
+Excerpts of release 1.3's runs, the record runs' first; runs/signoff/ keeps the whole reports of HS3, HS2 and
+GS1 from the working checkout, whose figures these runs repeat::
+
+    SIGNOFF PASS leg_matcher_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS leg_matcher_4lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS leg_matcher_4lane_1g: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    checks: 55 passed, 0 failed
+    figures: bench_evals_per_kcycle=970 bench_grant_latency_cycles=14 bench_cycles=12788 synth_cells=68132
+      die_area_um2=30561 ... power_mw=43.799 period_ns=1.111 setup_slack_ns=0.011987 hold_slack_ns=0.011554
+    SIGNOFF PASS leg_matcher_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    figures: bench_evals_per_kcycle=972 bench_grant_latency_cycles=13 bench_cycles=13464 synth_cells=74633
+      die_area_um2=37789 ... power_mw=58.774 period_ns=1.111 setup_slack_ns=0.01235 hold_slack_ns=0.00692
+    SIGNOFF PASS leg_matcher_4lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leg_matcher_4lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    checks: 55 passed, 0 failed
+
+DRC of the hand-off ECOs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+HS4 and HS5 judged the default draws, 63 of the block's 315 windows and 78 of the derivative's 390. One more draw
+of each ran on the record clone's GDS, ``signoff run signoff/CONFIG.toml -j 4 --only drc --seed 2`` with its own
+output folder:
+
+=========================  =======  =======  ==========  ============================
+layout                     draw     windows  violations  markers of the stock rules
+=========================  =======  =======  ==========  ============================
+``leg_matcher_eco2``       seed 2   63       0           46,951
+``leg_matcher_4lane_eco``  seed 2   78       0           108,837
+=========================  =======  =======  ==========  ============================
+
+Draws with seed 3 were planned and not run, to leave the machine to the release runs. The draws may overlap, so
+the two judged at most two fifths of each die's windows.
+
 Not checked
 -----------
 
 - The deck judged three draws of 63 windows each on the frozen layout and on the ECO's, five of 78 on the
-  derivative's and five of 78 on the grade's.
+  derivative's and five of 78 on the grade's, and two each on the hand-off ECOs' (63 and 78 windows).
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates.
 - Sign-off's RTL check rests one compare point, ``u_eval_sum.passed``, on random cycles, not a proof.
 - Power and drop use the workload's activity from the bench, which is not the chip's traffic.

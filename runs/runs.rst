@@ -85,6 +85,9 @@ HS3    2       whole, ECO   +12.0      0         +11.6     n/a       0         6
 HS4    2       whole, ECO   +12.0      0         +11.6     n/a       0         68.1k  15,328       `release`_
 HS5    4       whole, ECO   +12.4      0         +6.9      n/a       0         74.6k  19,053       `release`_
 GS3    4       whole        +33.6      0         +8.8      n/a       0         75.2k  19,115       `release`_
+HR1    2       release ECO  +12.0      0         +11.6     n/a       0         68.1k  15,328       `release`_
+HR2    4       release ECO  +12.4      0         +6.9      n/a       0         74.6k  19,053       `release`_
+GR3    4       release      +33.6      0         +8.8      n/a       0         75.2k  19,115       `release`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -103,7 +106,7 @@ on the tree step's estimate; n/r is not recorded. G6 shares G5's placement. G3's
 released ECO build (2 lanes) and derivative (4 lanes) before any change, HE1 and HD1 the swapped databases on
 the swap stage's extraction, HS rows the whole command in the working checkout. HS1 gave SIGNOFF FAIL on
 ``record`` alone, for want of a recorded row; HS3 is the same run with ``--record``. HS4, HS5 and GS3 are release
-1.3's record runs on a fresh clone.
+1.3's record runs on a fresh clone, HR1, HR2 and GR3 its release runs on a second.
 
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst

@@ -36,18 +36,19 @@ column comes from run GS1, its whole sign-off with `--record` on layout G6 at co
 checkout, and from its own checks on the same layout (runs/grade_layout.rst). GS1 gave SIGNOFF PASS, goals
 included. With the layout byte for byte the same, the release bars on a fresh clone of commit f115001 (GR1), the
 record run on a fresh clone of commit 86baf89 (GS2) and the release run of release 1.2 on a fresh clone of
-commit 025420b (GR2) repeated every figure of the column.
+commit 025420b (GR2) repeated every figure of the column, as did release 1.3's record and release runs GS3 and GR3
+on fresh clones of commit 965b828.
 
 The last two columns are the hand-off ECOs, the ECO build and the derivative closed again under the derived SRAM
-derates by in-place SLVT swaps (runs/handoff_eco.rst). They come from the whole sign-off of each in the working
-checkout (HS1, HS2 and HS3, on the configurations, constraints and layouts of commit 6b1ffc7, layouts HE1 and HD1; the
-commits after it up to the records change only a report's unit names, the records and CI), and from the own
-checks of the same layouts. HS2 gave SIGNOFF PASS, goals included, and recorded its figures. HS1 passed every
-check but `record`, for want of a recorded row; HS3, the same command with `--record` on the same layout, gave
-SIGNOFF PASS, goals included, with every figure of HS1 (the column's). Release 1.3 has not run them yet; the frozen, ECO and derivative
-columns are superseded for hand-off and keep their release 1.2 verdicts.
+derates by in-place SLVT swaps (runs/handoff_eco.rst). They come from release 1.3's record runs HS4 and HS5, the
+whole sign-off of each with `--record` on a fresh clone of commit 965b828 built by make from an empty build
+folder, and from the own checks of the same `make signoff`; both gave SIGNOFF PASS, goals included, and the
+release runs HR1 and HR2 on a second fresh clone of the same commit repeated every recorded figure against the record
+(runs/release.rst, sections Release 1.3). The same figures came first from HS3 and HS2 in the working checkout
+(runs/handoff_eco.rst). The frozen, ECO and derivative columns are superseded for hand-off; their layouts and
+views are those of release 1.2, so they keep its verdicts.
 
-| target | limit | frozen build (S9) | ECO build (E5) | derivative (DS2) | 1.0 GHz grade (GS1) | block hand-off ECO `leg_matcher_eco2` (HS3) | derivative hand-off ECO `leg_matcher_4lane_eco` (HS2) |
+| target | limit | frozen build (S9) | ECO build (E5) | derivative (DS2) | 1.0 GHz grade (GS1) | block hand-off ECO `leg_matcher_eco2` (HS4, HR1) | derivative hand-off ECO `leg_matcher_4lane_eco` (HS5, HR2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | core clock `clk`, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1,111 ps; 1,000 ps for the grade | +63.9 ps | +59.3 ps | +53.1 ps | +33.6 ps | +12.0 ps | +12.4 ps |
 | hold at FF (and SS, TT), 8 ps uncertainty | 0 ps | +11.5 ps | +13.6 ps | +8.5 ps | +8.8 ps | +11.6 ps | +6.9 ps |
@@ -64,6 +65,19 @@ columns are superseded for hand-off and keep their release 1.2 verdicts.
 | ECO headroom: setup at SS, hold at FF, density | 40 ps, 10 ps, under 70% | 63.9 ps, 11.5 ps, 59.3% | n/a | n/a (no ECO) | n/a (no ECO) | n/a (no cell moved, no wire changed) | n/a (no cell moved, no wire changed) |
 | outline (die area goal) | 30,561 um2; 37,789 um2 at four lanes | 30,560.7 um2 | 30,560.7 um2, outline, pins, macros and grid as frozen | 37,788.7 um2 | 37,788.7 um2, the derivative's outline, pins, macros and grid | 30,560.7 um2, outline, pins, macros, grid and placement as released | 37,788.7 um2, outline, pins, macros, grid and placement as released |
 | global route before detailed routing | no overflow (grade) | not a target | not a target | 0 | 1 edge on M4 (open) | not a target (no routing) | not a target (no routing) |
+
+Release 1.3 is commit 965b828: it hands off `leg_matcher_eco2` and `leg_matcher_4lane_eco` in place of the ECO
+build and the derivative, beside the grade, and keeps every superseded layout byte for byte. Release 1.3 ran the
+three hand-off configurations, on two fresh clones of that commit, each built by make from an empty build folder
+(the second built beside the first, so that the release run could start as soon as the record had ended). On the
+first, `make signoff` recorded HS4 (`leg_matcher_eco2`), HS5 (`leg_matcher_4lane_eco`) and GS3 (the grade), all
+SIGNOFF PASS with figures equal to the committed record, so the record needed no new commit; on the second, `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS against the record for HR1, HR2 and GR3, goals included. The
+own checks and self-tests of all six builds passed, 55 of 55, in both. The frozen build's, the ECO's and the
+derivative's DEF, netlists, flow extractions and hand-off views are equal by md5 to release 1.2's, and their GDS
+files record by record but for the header dates, so the verdicts of release 1.2 stand for them: S12, E8 and DS5
+(runs/release.rst, section Release 1.3, record runs). The commits after 965b828 change only the run records, the
+README and the notes.
 
 Release 1.2 is commit 025420b: it adds the 1.0 GHz grade to release 1.1 and keeps the frozen, ECO and derivative
 layouts byte for byte. Its record runs on a fresh clone of commit 86baf89 gave SIGNOFF PASS for the frozen build
@@ -186,13 +200,12 @@ for byte as before.
   one: on this machine the record took 4.9 hours of whole sign-offs and the release 3.5, more than one working
   session holds. The commits differ only in the sign-off's worker count and the records, and the layouts of both
   clones are byte for byte the same. The grade's record run GS2 was started by hand after `make signoff` was
-  stopped, at eight workers.
+  stopped, at eight workers. Release 1.3's were made on two fresh clones of one commit, 965b828, for the same
+  reason: the record took 2.5 hours and the release 2.8, so the second clone was built while the first was,
+  and its release run started when the record had ended.
 - The grade's flow global route ends one M4 edge over the adjusted capacity (G6), on an M5 strap column in the
   read logic of the leg book's `nonempty` flags; detailed routing has no violation. Three placer settings and a
   synthesis margin were tried, and the best layout (G5) had none until the restitch fix moved two cells.
-- Release 1.3 is not made yet. Its record and release runs of the three hand-off builds on a fresh clone, and
-  the comparison of the superseded builds with release 1.2, are open; the hand-off ECOs' columns above come from
-  whole runs in the working checkout (HS2, HS3), which recorded their figures in runs/signoff.csv.
 - The frozen build stands on the superseded kit and is not handed off. Under the derived SRAM derates it misses
   setup on the leg-book reads into lane 1's triple price by -29.5 ps on 10 endpoints (run MD1,
   runs/macro_paths.rst), an estimate; it keeps its release 1.0 sign-off under its own 10% derate. The released ECO
@@ -214,10 +227,13 @@ for byte as before.
 - In the derivative's record run DS4 the mutant draw caught 28 of 30, not 29: the proof that sets mutant 16 aside
   ran out of its CPU limit of 45 seconds on a slower machine (runs/release.rst, section Release 1.2, record runs).
   In the release run DS5 it proved in 28.3 seconds and the draw caught 29 of 30, so that verdict depends on the
-  machine's speed.
+  machine's speed. In release 1.3 the derivative ECO's draw set it aside by the command's rule in HS2 and HS5
+  (29 of 30) and counted it a survivor in HR2 (28 of 30), on the same layout; the grade's counted it a survivor
+  in GS3 and GR3 (28 of 30). The bar of 85% held in every run, and the score is not a recorded figure.
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
 - The DRC deck judges a fifth of the die's windows a draw: three draws on the frozen layout, three on the ECO's,
-  five on the derivative's and five on the grade's, all clean, which may overlap.
+  five on the derivative's and five on the grade's, and two each on the hand-off ECOs' (runs/release.rst,
+  section Release 1.3, release runs), all clean, which may overlap.
 - Routed `clk` arrives before the tree builder's estimate at the crossing (12.0 ps at SS in the derivative, 25.2 ps
   in the frozen block), mostly because the estimate gives clock wires more capacitance per micron than
   extraction does (`make clock-error-4lane`, runs/derivative_layout.rst). The `axi_clk` balance is therefore off
