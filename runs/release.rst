@@ -454,8 +454,8 @@ other GDS differs only in the header dates (record-by-record compare, as above).
 - HR2 (``leg_matcher_4lane_eco``): SIGNOFF PASS, 29 passed, ``frozen``, goals and the record among them, 51
   minutes: every figure of HS5 and HS2 but the mutant score, 28 of 30 in place of 29 (mutant 16 counted a
   survivor, above).
-- GR3 (``leg_matcher_4lane_1g``): SIGNOFF PASS, 28 passed, goals and the record among them, 60 minutes: each
-  one of GS3's 97 report figures but the RTL simulation's run time, mutants 28 of 30 with mutant 16 a
+- GR3 (``leg_matcher_4lane_1g``): SIGNOFF PASS, 28 passed, goals and the record among them, 60 minutes, with
+  every one of GS3's 97 report figures but the RTL simulation's run time; mutants 28 of 30 with mutant 16 a
   survivor, as in GS3.
 - The own checks and self-tests of all six builds passed, 55 of 55, in 16 minutes beside HR1.
 
