@@ -233,6 +233,7 @@
     longint mark;
     longint evaluation_cycles;
     longint rate;
+    longint read_pair_rate;
     int latency_max;
     int shapes [5];
     bit phase_done;
@@ -291,7 +292,6 @@
     rate = ((after - baseline) * 1000) / evaluation_cycles;
     $display("cycle %0d: %0d evaluations in %0d cycles of updates (%0d updates taken)", cycle, after - baseline,
              evaluation_cycles, leg_handshakes - mark);
-    $display("FIGURE evals_per_kcycle %0d", rate);
     if (rate < 950) begin
       fail($sformatf("evaluations per 1,000 cycles %0d, below 950", rate));
     end
@@ -360,6 +360,155 @@
     end
     $display("FIGURE grant_latency_cycles %0d", latency_max);
     drain_and_check("workload latency");
+
+    // the same goal while the updates land on the pair that every candidate reads
+    read_pair_workload(read_pair_rate);
+    $display("FIGURE evals_per_kcycle %0d", (read_pair_rate < rate) ? read_pair_rate : rate);
+    issue_hold_cycles();
+  endtask
+
+  // WORKLOAD ON ONE PAIR
+  // Resting strategies of LANES legs that never pass. Leg 0 buys the ask of series 0 and leg 1 sells the bid of
+  // series 1, so an update on the ask of series 0 reaches a pair that every candidate reads, and one on the bid of
+  // series 0 makes them pending without touching a pair that they read.
+  function automatic strategy_word_t one_pair_entry();
+    strategy_word_t word;
+    word = entry_word(0, 1, -100000);
+    for (int k = 0; k < lanes; k++) begin
+      word = with_leg(word, k, (k % 2 == 0) ? 1 : -1, k);
+    end
+    return word;
+  endfunction
+
+  // Cycles between two counter reads and the evaluations and displaced candidates between them, while an update
+  // on one side of series 0 keeps the strategies pending every period cycles. Both reads take the same time, so
+  // the two counters cover windows of the same length.
+  task automatic one_pair_window(int side, int period, int updates, output longint cycles, output longint evaluations,
+                                 output longint displaced);
+    longint evaluations_before;
+    longint evaluations_after;
+    longint displaced_before;
+    longint displaced_after;
+    longint start;
+    read_counter(EVALUATIONS, evaluations_before);
+    start = last_read_accept + read_sample_delay;
+    read_counter(REFUSED_DISPLACED, displaced_before);
+    for (int i = 0; i < updates; i++) begin
+      north.set_level(0, side, 3, (side == 1) ? 2000 + i % 7 : 500 - i % 7, 100);
+      wait_cycles(period);
+    end
+    read_counter(EVALUATIONS, evaluations_after);
+    cycles = last_read_accept + read_sample_delay - start;
+    read_counter(REFUSED_DISPLACED, displaced_after);
+    evaluations = evaluations_after - evaluations_before;
+    displaced = displaced_after - displaced_before;
+  endtask
+
+  task automatic read_pair_workload(output longint rate);
+    longint cycles;
+    longint evaluations;
+    longint displaced;
+    cancel_everything();
+    for (int k = 0; k < lanes; k++) begin
+      for (int level = 0; level < 4; level++) begin
+        north.set_level(k, (k % 2 == 0) ? 1 : 0, level, (k % 2 == 0) ? 1000 + level : 990 - level, 100, level == 3);
+      end
+    end
+    wait_idle();
+    for (int i = 0; i < 200; i++) begin
+      send_strategy(one_pair_entry());
+    end
+    wait_idle();
+    one_pair_window(1, 150, 4, cycles, evaluations, displaced);
+    one_pair_window(1, 150, 27, cycles, evaluations, displaced);
+    rate = (evaluations * 1000) / cycles;
+    $display("cycle %0d: %0d evaluations in %0d cycles, an update on the read pair every 150 cycles (displaced %0d)", cycle,
+             evaluations, cycles, displaced);
+    if (rate < 950) begin
+      fail($sformatf("evaluations per 1,000 cycles %0d with an update on the read pair every 150 cycles, below 950", rate));
+    end
+    drain_and_check("workload on one pair");
+  endtask
+
+  // ISSUE HOLDS
+  // In a stream of one evaluation a cycle, an entry, a cancel that removes a strategy, and a remaining-quantity
+  // write behind a full buffer each take one cycle in which issue picks nothing.
+  task automatic hold_window(int kind, int count, output longint lost);
+    longint cycles;
+    longint evaluations;
+    longint displaced;
+    int unsigned orders [$];
+    one_pair_window(0, 150, 4, cycles, evaluations, displaced);
+    for (int s = 0; s < 256 && kind == 2; s++) begin
+      if (reference.slots[s] != null && reference.slots[s].order_id >= hold_first_order && orders.size() < count) begin
+        orders.push_back(reference.slots[s].order_id);
+        send_strategy(cancel_word(s, reference.slots[s].order_id));
+      end
+    end
+    for (int i = 0; i < count && kind == 1; i++) begin
+      send_strategy(with_leg(entry_word(0, 1, -100000), 0, 1, 2));
+    end
+    if (kind == 3) begin
+      north.set_level(4, 1, 0, 100, 3);
+      north.set_level(5, 1, 0, 100, 3);
+    end
+    one_pair_window(0, 150, 8, cycles, evaluations, displaced);
+    lost = cycles - evaluations - displaced;
+  endtask
+
+  int unsigned hold_first_order;
+
+  task automatic issue_hold_cycles();
+    longint lost;
+    longint worst;
+    hold_first_order = next_order;
+    hold_window(0, 0, lost);
+    $display("cycle %0d: %0d cycles with no pick in a quiet stream", cycle, lost);
+    if (lost != 0) begin
+      fail($sformatf("%0d cycles with no pick in a stream with nothing else to do", lost));
+    end
+    hold_window(1, 40, lost);
+    $display("cycle %0d: %0d cycles with no pick for 40 entries", cycle, lost);
+    if (lost > 44) begin
+      fail($sformatf("40 entries took %0d cycles with no pick, one each expected", lost));
+    end
+    hold_window(2, 40, lost);
+    $display("cycle %0d: %0d cycles with no pick for 40 cancels", cycle, lost);
+    if (lost > 44) begin
+      fail($sformatf("40 cancels took %0d cycles with no pick, one each expected", lost));
+    end
+
+    // two one-step walks granted a cycle apart: the second remaining-quantity write finds the buffer full
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      int unsigned walkers [$];
+      for (int series = 4; series < 6; series++) begin
+        strategy_word_t word;
+        for (int level = 0; level < 4; level++) begin
+          north.set_level(series, 1, level, (level == 0) ? 300 : 0, (level == 0) ? 3 : 0, level == 3);
+        end
+        word = with_leg(entry_word(0, 100, 200), 0, 1, series);
+        walkers.push_back(word.order_id);
+        send_strategy(word);
+      end
+      wait_idle();
+      hold_window(3, 0, lost);
+      $display("cycle %0d: %0d cycles with no pick for two one-step walks", cycle, lost);
+      worst = (lost > worst) ? lost : worst;
+      foreach (walkers[i]) begin
+        if (!filled_total.exists(walkers[i]) || filled_total[walkers[i]] != 3) begin
+          fail($sformatf("order %0d did not fill its three lots", walkers[i]));
+        end
+      end
+      wait_idle();
+      foreach (walkers[i]) begin
+        remove_if_resting(walkers[i]);
+      end
+    end
+    if (worst > 1) begin
+      fail($sformatf("two one-step walks took up to %0d cycles with no pick, one expected", worst));
+    end
+    drain_and_check("issue holds");
   endtask
 
   function automatic longint first_grant(int unsigned order_id);
