@@ -29,6 +29,7 @@ module candidate_pipe #(
   input  logic                  bus_side,
   input  logic [5:0]            bus_series,
   input  logic                  update_applied,
+  input  logic                  update_held,      // held for the grant stage
   input  logic [6:0]            update_pair,
   input  logic                  commit_active,
   input  logic [3:0]            commit_used,
@@ -321,7 +322,7 @@ module candidate_pipe #(
     assign bus_hit[i]  = bus_valid & pair_hit(record[i].used, record[i].series, record[i].ratio, bus_pair);
   end
 
-  assign update_hit = update_applied & pair_hit(last_used, last_series, last_ratio, update_pair);
+  assign update_hit = (update_applied | update_held) & pair_hit(last_used, last_series, last_ratio, update_pair);
 
   always_comb begin
     commit_hit = 1'b0;

@@ -53,6 +53,7 @@ module leg_matcher #(
   logic         leg_word_valid;
   logic [127:0] leg_word;
   logic         leg_take;
+  logic         grant_hold;
   logic         grant_wait;
   logic         strat_word_valid;
   logic [127:0] strat_word;
@@ -370,10 +371,13 @@ module leg_matcher #(
     .word_valid     (leg_word_valid),
     .word           (leg_word),
     .take           (leg_take),
+    .grant_hold     (grant_hold),
     .grant_wait     (grant_wait),
     .lock           (lock),
     .lock_any       (lock_any),
     .grant_valid    (grant_valid),
+    .grant_stale    (grant_stale),
+    .grant_shifting (grant_shifting),
     .grant_used     (grant_used),
     .grant_pairs    (grant_pairs),
     .reserved_hold  (reserved_hold),
@@ -536,6 +540,7 @@ module leg_matcher #(
     .bus_side         (bus_side),
     .bus_series       (bus_address[7:2]),
     .update_applied   (update_applied),
+    .update_held      (grant_hold),
     .update_pair      (update_pair),
     .commit_active    (commit_active),
     .commit_used      (commit_used),

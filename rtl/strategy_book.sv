@@ -554,8 +554,9 @@ module strategy_book #(
     end
   end
 
-  assign hold_request = (state == EntryWrite) | (state == DescriptorRead)
-                      | (event_valid & (event_kind == EventQuantity) & buffer_valid);
+  // Issue holds until the port is free for the access and picks again in the cycle that the access takes it.
+  assign hold_request = (((state == EntryWrite) | (state == DescriptorRead)) & ~sequence_go)
+                      | (event_valid & (event_kind == EventQuantity) & buffer_valid & ~buffer_write);
 
   // TWO-PASS FLAGS
   if (LANES < 4) begin : g_two_pass
