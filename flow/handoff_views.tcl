@@ -21,6 +21,15 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# MEAN CLOCK ARRIVAL
+# The constraints step writes the port budgets as numbers from this corner's mean arrival of each clock.
+file mkdir $folder/arrival
+set arrival [open $folder/arrival/$corner.txt w]
+foreach clock [all_clocks] {
+    puts $arrival [format "%s %.4f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $arrival
+
 # TIMING VIEW
 # The model carries the tree's insertion delay; the source latency belongs to the chip.
 set_clock_latency -source 0 [all_clocks]
