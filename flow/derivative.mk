@@ -1,13 +1,25 @@
-# The block's scripts with the derivative's settings, plan and grid, on the updated kit. This file uses the
-# variables of flow.mk, kit.mk and eco.mk, so it is included after them.
-# The 1.0 GHz grade is the same top cell at its own level: make DERIVATIVE_LEVEL=leg_matcher_4lane_1g, with its
-# own settings, constraints, design file and build folder on the derivative's plan and grid.
+# The block's scripts with a level's settings, plan and grid, on the updated kit. This file uses the variables of
+# flow.mk, kit.mk and eco.mk, so it is included after them.
+# Each level has its own settings, constraints, design file and build folder: the four-lane derivative
+# (leg_matcher_4lane), its hand-off layout under the derived SRAM derates (leg_matcher_4lane_eco), the 1.0 GHz
+# grade on the same plan and grid (leg_matcher_4lane_1g), and the block's hand-off layout on its own plan and
+# grid (leg_matcher_eco2). make DERIVATIVE_LEVEL=NAME selects one.
+DERIVATIVE_LEVEL ?= leg_matcher_4lane
+BLOCK_LEVEL := leg_matcher_eco2
+ifeq ($(DERIVATIVE_LEVEL),$(BLOCK_LEVEL))
+DERIVATIVE := leg_matcher
+DERIVATIVE_BASE_CONFIG := $(FLOW_DIR)/$(BLOCK_LEVEL)/config.mk
+DERIVATIVE_PLAN := $(FLOW_DIR)/plan.tcl
+DERIVATIVE_PDN := $(FLOW_DIR)/pdn.tcl
+DERIVATIVE_DESIGN := design.json
+else
 DERIVATIVE := leg_matcher_4lane
-DERIVATIVE_LEVEL ?= $(DERIVATIVE)
 DERIVATIVE_BASE_CONFIG := $(FLOW_DIR)/$(DERIVATIVE)/config.mk
-DERIVATIVE_CONFIG := $(FLOW_DIR)/$(DERIVATIVE_LEVEL)/config.mk
 DERIVATIVE_PLAN := $(FLOW_DIR)/$(DERIVATIVE)/plan.tcl
 DERIVATIVE_PDN := $(FLOW_DIR)/$(DERIVATIVE)/pdn.tcl
+DERIVATIVE_DESIGN := $(if $(filter leg_matcher_4lane_1g,$(DERIVATIVE_LEVEL)),design_4lane_1g.json,design_4lane.json)
+endif
+DERIVATIVE_CONFIG := $(FLOW_DIR)/$(DERIVATIVE_LEVEL)/config.mk
 DERIVATIVE_BUILD := $(LEG_ROOT)/build/$(DERIVATIVE_LEVEL)
 DERIVATIVE_SYNTH := $(DERIVATIVE_BUILD)/synth
 DERIVATIVE_STAMPS := $(DERIVATIVE_BUILD)/stamps
@@ -15,13 +27,15 @@ DERIVATIVE_LAYOUT := $(DERIVATIVE_BUILD)/layout
 DERIVATIVE_RESULTS := $(DERIVATIVE_LAYOUT)/results/asap7/$(DERIVATIVE)/base
 DERIVATIVE_FINAL := $(DERIVATIVE_BUILD)/final
 DERIVATIVE_PLACED_DEF := $(DERIVATIVE_RESULTS)/3_place.def
-DERIVATIVE_DESIGN := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),design_4lane.json,design_4lane_1g.json)
 DERIVATIVE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LEG_ROOT)/$(DERIVATIVE_DESIGN)"))["files"]))')
 
 # CONSTRAINTS
+# The hand-off layouts of the block and the derivative share the constraints at 1,111 ps with the derived SRAM
+# derates.
 DERIVATIVE_CONSTRAINTS := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),$(LEG_ROOT)/constraints,$(LEG_ROOT)/constraints/$(DERIVATIVE_LEVEL))
+DERIVATIVE_CONSTRAINTS := $(if $(filter $(BLOCK_LEVEL) leg_matcher_4lane_eco,$(DERIVATIVE_LEVEL)),$(LEG_ROOT)/constraints/derived_derates,$(DERIVATIVE_CONSTRAINTS))
 DERIVATIVE_SDCS := $(if $(filter $(DERIVATIVE),$(DERIVATIVE_LEVEL)),$(CONSTRAINTS),$(addprefix $(DERIVATIVE_CONSTRAINTS)/,\
-	leg_matcher_flow.sdc leg_matcher_func.sdc macro_derates.sdc leg_matcher_synth.sdc))
+	leg_matcher_flow.sdc leg_matcher_func.sdc macro_derates.sdc) $(wildcard $(DERIVATIVE_CONSTRAINTS)/leg_matcher_synth.sdc))
 # A level may give synthesis constraints of its own.
 DERIVATIVE_SYNTH_SDC := $(firstword $(wildcard $(DERIVATIVE_CONSTRAINTS)/leg_matcher_synth.sdc) \
 	$(DERIVATIVE_CONSTRAINTS)/leg_matcher_flow.sdc)
@@ -236,7 +250,7 @@ report-clocks-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_CLOCK_STAGE).def
 		LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
 		TYPICAL_LIBS="$(DERIVATIVE_TYPICAL_LIBS)" FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" \
-		LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) CLOCK_TRUNK_LAYERS=$(DERIVATIVE_TRUNK_LAYERS) $(DERIVATIVE_CROSSING) \
+		LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) $(if $(DERIVATIVE_TRUNK_LAYERS),CLOCK_TRUNK_LAYERS=$(DERIVATIVE_TRUNK_LAYERS)) $(DERIVATIVE_CROSSING) \
 		$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl > $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log 2>&1 \
 		|| { grep "^CLOCK" $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log; tail -5 $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log; exit 1; }
 	grep "^CLOCK" $(DERIVATIVE_BUILD)/$(DERIVATIVE_CLOCK_LOG).log

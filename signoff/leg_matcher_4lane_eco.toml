@@ -3,21 +3,12 @@ design = "design_4lane.json"
 patience = 2
 related_clocks = [["clk", "axi_clk"]]
 
-# The first ECO of the four-lane derivative: its routed layout closed again under the SRAM derates derived from
-# the kit's own flops. The synthesis netlist stays the derivative's, since the ECO only swaps cells in place and
-# adds buffers.
+# The derivative's hand-off layout: the four-lane plan, pins, macros and grid, laid out on the updated kit under
+# the SRAM derates derived from the kit's own flops.
 [files]
-synth = "build/leg_matcher_4lane/synth/leg_matcher_4lane.v"
-def = "build/leg_matcher_4lane/eco/leg_matcher_4lane.def"
-gds = "build/leg_matcher_4lane/eco/leg_matcher_4lane.gds"
-
-# FROZEN DESIGN
-# Outline, pins, ports, clock tree and placement stay as the derivative's release left them, and logic differs
-# only by cell swaps and buffers. M8 and M9 carry the grid alone, so they and their vias must not change at all.
-[frozen]
-start = "build/leg_matcher_4lane/final/leg_matcher_4lane.def"
-keep = ["outline", "pins", "pin_order", "ports", "logic", "clock_tree", "placement"]
-layers = ["V7", "M8", "V8", "M9"]
+synth = "build/leg_matcher_4lane_eco/synth/leg_matcher_4lane.v"
+def = "build/leg_matcher_4lane_eco/final/leg_matcher_4lane.def"
+gds = "build/leg_matcher_4lane_eco/final/leg_matcher_4lane.gds"
 
 # MODES
 [[mode]]

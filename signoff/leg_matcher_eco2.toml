@@ -3,21 +3,12 @@ design = "design.json"
 patience = 2
 related_clocks = [["clk", "axi_clk"]]
 
-# The second ECO of the block: the kit-update ECO's routed layout closed again under the SRAM derates derived
-# from the kit's own flops. The synthesis netlist stays the frozen one, since the ECO only swaps cells in place
-# and adds buffers.
+# The block's hand-off layout: the block's plan, pins, macros and grid, laid out on the updated kit under the SRAM
+# derates derived from the kit's own flops.
 [files]
-synth = "build/leg_matcher/synth/leg_matcher.v"
-def = "build/leg_matcher/eco2/leg_matcher.def"
-gds = "build/leg_matcher/eco2/leg_matcher.gds"
-
-# FROZEN DESIGN
-# Outline, pins, ports, clock tree and placement stay as the kit-update ECO left them, and logic differs only by
-# cell swaps and buffers. M8 and M9 carry the grid alone, so they and their vias must not change at all.
-[frozen]
-start = "build/leg_matcher/eco/leg_matcher.def"
-keep = ["outline", "pins", "pin_order", "ports", "logic", "clock_tree", "placement"]
-layers = ["V7", "M8", "V8", "M9"]
+synth = "build/leg_matcher_eco2/synth/leg_matcher.v"
+def = "build/leg_matcher_eco2/final/leg_matcher.def"
+gds = "build/leg_matcher_eco2/final/leg_matcher.gds"
 
 # MODES
 [[mode]]
