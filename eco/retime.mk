@@ -24,7 +24,12 @@ RETIME_ENV = LEG_ROOT=$(LEG_ROOT) KIT_DIR=$(KIT_DIR) ECO_RULES=$(KIT_DIR)/rcx_pa
 	RETIME_CONSTRAINTS=$(RETIME_CONSTRAINTS) RETIME_SLOW_LIBS="$(RETIME_SLOW_LIBS)" \
 	RETIME_TYPICAL_LIBS="$(RETIME_TYPICAL_LIBS)" RETIME_FAST_LIBS="$(RETIME_FAST_LIBS)" \
 	RETIME_SETUP_TARGET=$(RETIME_SETUP_TARGET) RETIME_HOLD_FLOOR=$(RETIME_HOLD_FLOOR) RETIME_MAX_SWAPS=$(RETIME_MAX_SWAPS)
-DERIVATIVE_RELEASED = $(LEG_ROOT)/build/$(DERIVATIVE)/layout/results/asap7/$(DERIVATIVE)/base/6_final
+# The derivative's ECO names its own top, settings and plan, since a make of another level sets the derivative's
+# variables to that level's.
+RETIME_DERIVATIVE := leg_matcher_4lane
+RETIME_DERIVATIVE_CONFIG := $(FLOW_DIR)/$(RETIME_DERIVATIVE)/config.mk
+RETIME_DERIVATIVE_PLAN := $(FLOW_DIR)/$(RETIME_DERIVATIVE)/plan.tcl
+DERIVATIVE_RELEASED = $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/layout/results/asap7/$(RETIME_DERIVATIVE)/base/6_final
 
 # Arguments: 1 suffix of the targets, 2 top cell, 3 build folder, 4 released database and SPEF without extension,
 # 5 released DEF (the [frozen] start), 6 the make target that builds it, 7 the flow settings for the GDS merge,
@@ -150,30 +155,30 @@ eco$(1)-image: $(3)/$(2).def
 endef
 
 $(eval $(call RETIME_BUILD,2,leg_matcher,$(LEG_ROOT)/build/leg_matcher/eco2,$(ECO_OUT),$(ECO_OUT).def,$(ECO_OUT).def,$(FLOW_DIR)/config.mk,design.json,--settings $(FLOW_DIR)/config.mk --plan $(FLOW_DIR)/plan.tcl))
-$(eval $(call RETIME_BUILD,-4lane,$(DERIVATIVE),$(LEG_ROOT)/build/$(DERIVATIVE)/eco,$(DERIVATIVE_RELEASED),$(LEG_ROOT)/build/$(DERIVATIVE)/final/$(DERIVATIVE).def,$(LEG_ROOT)/build/$(DERIVATIVE)/final/$(DERIVATIVE).def,$(DERIVATIVE_BASE_CONFIG),design_4lane.json,--settings $(FLOW_DIR)/config.mk --settings $(DERIVATIVE_BASE_CONFIG) --plan $(DERIVATIVE_PLAN)))
+$(eval $(call RETIME_BUILD,-4lane,$(RETIME_DERIVATIVE),$(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco,$(DERIVATIVE_RELEASED),$(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/final/$(RETIME_DERIVATIVE).def,$(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/final/$(RETIME_DERIVATIVE).def,$(RETIME_DERIVATIVE_CONFIG),design_4lane.json,--settings $(FLOW_DIR)/config.mk --settings $(RETIME_DERIVATIVE_CONFIG) --plan $(RETIME_DERIVATIVE_PLAN)))
 
 # The derivative's crossing bounds, from the CHECKS section of its settings, as its own clock report takes them.
-RETIME_CLOCK_ENV_-4lane = $(shell sed -n 's/^export \(CROSSING_[A-Z_]*\) = \(.*\)/\1=\2/p' $(DERIVATIVE_BASE_CONFIG)) \
+RETIME_CLOCK_ENV_-4lane = $(shell sed -n 's/^export \(CROSSING_[A-Z_]*\) = \(.*\)/\1=\2/p' $(RETIME_DERIVATIVE_CONFIG)) \
 	LAYER_PARASITICS_FILE=$(KIT_DIR)/layer_rc.tcl \
-	CLOCK_TRUNK_LAYERS=$(lastword $(shell sed -n 's/^export CLOCK_TRUNK_LAYERS = //p' $(DERIVATIVE_BASE_CONFIG)))
+	CLOCK_TRUNK_LAYERS=$(lastword $(shell sed -n 's/^export CLOCK_TRUNK_LAYERS = //p' $(RETIME_DERIVATIVE_CONFIG)))
 
 # The final-stage floorplan check must refuse a layout whose core is one row short of the plan's.
 .PHONY: check-floorplan-eco-selftest
 check-floorplan-eco-selftest:
-	@mkdir -p $(LEG_ROOT)/build/$(DERIVATIVE)/eco
+	@mkdir -p $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco
 	$(PYTHON) $(LEG_ROOT)/scripts/check_floorplan.py --def $(LEG_ROOT)/tests/cases/floorplan_wrong_core.def \
-		--settings $(FLOW_DIR)/config.mk --settings $(DERIVATIVE_BASE_CONFIG) --plan $(DERIVATIVE_PLAN) --stage final \
-		> $(LEG_ROOT)/build/$(DERIVATIVE)/eco/floorplan_selftest.log 2>&1; test $$? -eq 1
-	cat $(LEG_ROOT)/build/$(DERIVATIVE)/eco/floorplan_selftest.log
-	grep -q "without fill and decaps" $(LEG_ROOT)/build/$(DERIVATIVE)/eco/floorplan_selftest.log
-	grep -q "core is 383.40 x 95.58 um, the plan's is 383.40 x 95.85 um" $(LEG_ROOT)/build/$(DERIVATIVE)/eco/floorplan_selftest.log
-	grep -q "CHECK FLOORPLAN FAIL: 1 faults" $(LEG_ROOT)/build/$(DERIVATIVE)/eco/floorplan_selftest.log
+		--settings $(FLOW_DIR)/config.mk --settings $(RETIME_DERIVATIVE_CONFIG) --plan $(RETIME_DERIVATIVE_PLAN) --stage final \
+		> $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco/floorplan_selftest.log 2>&1; test $$? -eq 1
+	cat $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco/floorplan_selftest.log
+	grep -q "without fill and decaps" $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco/floorplan_selftest.log
+	grep -q "core is 383.40 x 95.58 um, the plan's is 383.40 x 95.85 um" $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco/floorplan_selftest.log
+	grep -q "CHECK FLOORPLAN FAIL: 1 faults" $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco/floorplan_selftest.log
 
 # The swap stage must refuse a database in which one cell has moved by a site: the derivative's swap stage, run
 # into a folder of its own with one of its register cells shifted.
 .PHONY: check-swap-selftest
-RETIME_SELFTEST_DIR = $(LEG_ROOT)/build/$(DERIVATIVE)/eco/swap_selftest
-check-swap-selftest: $(LEG_ROOT)/build/$(DERIVATIVE)/final/$(DERIVATIVE).def $(KIT_LOG)
+RETIME_SELFTEST_DIR = $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/eco/swap_selftest
+check-swap-selftest: $(LEG_ROOT)/build/$(RETIME_DERIVATIVE)/final/$(RETIME_DERIVATIVE).def $(KIT_LOG)
 	rm -rf $(RETIME_SELFTEST_DIR) && mkdir -p $(RETIME_SELFTEST_DIR)
 	$(RETIME_ENV) ECO_WORK=$(RETIME_SELFTEST_DIR) RETIME_START_DB=$(DERIVATIVE_RELEASED).odb \
 		RETIME_START_SPEF=$(DERIVATIVE_RELEASED).spef RETIME_SELFTEST_MOVE='u_core.u_core_reset.stage[0]$$_DFF_P_' \
