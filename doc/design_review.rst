@@ -1,14 +1,15 @@
 Leg matcher design review
 =========================
 
-The plan went through two independent reviews against the requirements, each working concrete cases through it.
-The table keeps every finding that was shown with a failing case, its severity, the fix that went into the
-specification, and the run that covers it. Findings R1 to R9 and S1 to S6 come from the first review and C1 to
-C6 from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan. Findings D1 to D3
-come from a review of the four-lane derivative against its budgets, and the rows after them from the
-derivative's own runs. Findings G1 to G5 come from a review of the 1.0 GHz grade against its budgets, limits and
-mode changes, and G6 from the grade's own runs. Findings T1 to T6 come from a review of the macro-timing ECO of
-the hand-off builds against its frozen tables, margins, modes and run time.
+The plan went through two independent reviews against the requirements, each working concrete cases through it. The
+table keeps every finding that was shown with a failing case, its severity, the fix that went into the
+specification, and the run that covers it. Findings R1 to R9 and S1 to S6 come from the first review and C1 to C6
+from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan, and M4
+and M5 from the bench's workload run with updates on a pair that every candidate reads and with the issue holds
+counted. Findings D1 to D3 come from a review of the four-lane derivative against its budgets, and the rows after
+them from the derivative's own runs. Findings G1 to G5 come from a review of the 1.0 GHz grade against its budgets,
+limits and mode changes, and G6 from the grade's own runs. Findings T1 to T6 come from a review of the macro-timing
+ECO of the hand-off builds against its frozen tables, margins, modes and run time.
 A model run named here is a run of ``make model`` or, with the fix turned off, of ``make model-faults``.
 
 Severity is critical for a wrong fill or a hang, serious for a lost function, a missed goal or budget, or a lost
@@ -198,15 +199,34 @@ transfer, and minor otherwise.
        an update on that pair for good. After a word with last = 0 the strategies are refused as shifting, and
        the word that would end the shift is the one held.
      - critical
-     - Issue picks nothing while the head word of ``leg_rx`` is held only for the candidate in the grant stage.
-       The stop is registered and starts one cycle late, so the word is held up to 10 cycles. We corrected the
-       specification's bound from eight to 10 cycles and left the frozen RTL as it is. A word held on a locked
-       pair already blocks the port for a whole walk, so a few more cycles at the grant stage are acceptable,
-       while an RTL change after the freeze would reopen the lock loop and the issue paths.
-     - model runs ``pipeline_spin`` and ``pipeline_spin_no_RX``, bench run ``test=lock_races`` (a two-word
-       change under ten, eleven and twelve refused one-pass strategies, twelve of two legs, six of three, twelve
-       of four, and eleven of one with three of four, held 10 cycles whenever eleven or more one-pass
-       strategies fill the grant stage)
+     - A word held for a candidate in the grant stage that is not stale, on an unlocked pair, marks the candidate
+       of its pair one stage behind stale, as an applied word's decode would a cycle later, so the word is decided
+       in the next cycle and issue goes on. When the candidate in the grant stage is refused as shifting, no mark
+       is made, and issue picks nothing from the cycle after the hold to the word's decision. That stop is
+       registered, so the word is held at most 10 cycles, and exactly 10 when eleven or more one-pass candidates
+       fill the grant stage.
+     - model runs ``pipeline_spin`` and ``pipeline_spin_no_RX`` (the shift case), bench run ``test=lock_races``
+       (a two-word change under ten, eleven and twelve refused one-pass strategies, twelve of two legs, six of
+       three, twelve of four, and eleven of one with three of four, held 10 cycles whenever eleven or more
+       one-pass strategies fill the grant stage), bench run ``test=workload`` (updates on the pair that every
+       candidate reads, 975 evaluations per 1,000 cycles at two lanes and 983 at four)
+   * - M4
+     - 200 resting strategies whose legs all read the ask of series 0, with an update on that ask every 150
+       cycles. Each update was held for the candidate in the grant stage, and issue stopped for about ten cycles
+       per update, giving 933 evaluations per 1,000 cycles against 950.
+     - serious
+     - The held word marks the candidate one stage behind the grant stage stale (row M3), so issue stops only
+       for a candidate refused as shifting.
+     - bench run ``test=workload`` (updates on the pair that every candidate reads, 975 evaluations per 1,000
+       cycles at two lanes and 983 at four)
+   * - M5
+     - An entry, a cancel that removes a strategy and a remaining-quantity write behind a full buffer each held
+       issue for two cycles.
+     - minor
+     - The strategy book releases its hold request in the cycle in which the access takes the freed port, so
+       each takes one cycle in which issue picks nothing when the previous cycle issued a candidate.
+     - bench run ``test=workload`` (issue-hold windows: 40 cycles with no pick for 40 entries, 40 for 40
+       cancels, 1 for two back-to-back one-step walks)
    * - D1
      - Repair leaves a path at +3 ps on the installed layer RC. The ECO of release 1.0 lost 5.2 ps on its worst
        path from the raised capacitance alone, so the path signs off at about -2 ps while the flow calls it clean.

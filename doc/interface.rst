@@ -121,7 +121,7 @@ order of arrival:
 ``leg_rx`` holds a level update, without deciding it, in a cycle in which any of these holds:
 
 - its pair is locked by a granted strategy,
-- its pair belongs to the candidate in the grant stage,
+- its pair belongs to the candidate in the grant stage and that candidate is not stale,
 - the leg-book write bus is taken by a commit,
 - the series-map port serves a request of higher priority (see `Requests that meet`_),
 - a reserved lane read falls in the cycle in which the update's write would reach the lanes.
@@ -129,15 +129,25 @@ order of arrival:
 A held word holds every word behind it. An update on a locked pair therefore blocks the port for the rest of that
 walk. We accept this because walks are short and it keeps the port in order.
 
-While the head word is held because its pair belongs to the candidate in the grant stage and the pair is not
-locked, issue picks nothing from the cycle after the first held cycle to the cycle of its decision. Only second
-passes and walker passes are issued then. Refused candidates reissued on one pair therefore cannot hold the word
-for good. A candidate picked in the first held cycle still reaches the grant stage nine cycles later. A two-pass
-candidate picked then reaches it ten cycles later, but its first pass leaves the grant stage empty one cycle
-earlier, and the word is decided in that cycle. The word is therefore held this way for at most 10 cycles, counted
-from the first held cycle to the cycle before its decision. For example, a word taken at the end of cycle 0 and
-held from cycle 1 is decided in cycle 11 at the latest. Other hold rules can add their own cycles, and a grant of
-the candidate locks the pair, so that the word then waits for the walk.
+A cycle in which the head word is held because its pair belongs to the candidate in the grant stage, and the
+pair is not locked, is a grant-stage hold. In a grant-stage hold whose candidate is not refused as shifting,
+``leg_book`` marks stale the candidate one stage behind the grant stage if it uses the word's pair, as an applied
+word's decode would one cycle later. The mark is made whatever the word's count. That candidate then holds no
+word in the grant stage, so the word is decided in the next cycle unless another rule holds it. Issue goes on
+meanwhile.
+
+When the candidate in the grant stage is refused as shifting, no candidate is marked, and issue picks nothing in
+the cycle after each such hold. A run of such holds therefore stops issue from the cycle after the first one to the
+cycle of the word's decision. Only second passes and walker passes are issued then. The stop matters after a word
+with last = 0, when eleven or more one-pass candidates on the pair are refused as shifting and reissued. A refused
+candidate is picked again 11 cycles after its last pick, so one of them stands in the grant stage in every cycle,
+and the held word is the one that would end the shift. A candidate picked in the first held cycle still reaches the
+grant stage nine cycles later. A two-pass candidate picked then reaches it ten cycles later, but its first pass
+leaves the grant stage empty one cycle earlier, and the word is decided in that cycle. The word is therefore held
+in grant-stage holds for at most 10 cycles, counted from the first held cycle to the cycle before its decision, and
+for exactly 10 when eleven or more one-pass candidates fill the grant stage. For example, a word taken at the end
+of cycle 0 and held from cycle 1 is decided in cycle 11 at the latest. Other hold rules can add their own cycles,
+and a grant of the candidate locks the pair, so that the word then waits for the walk.
 
 ``leg_ready`` is low while the skid buffer is full or any lane write queue of the leg book is full.
 
@@ -165,6 +175,7 @@ bits       field         values
 
 Leg k lies at bits [83+11k +: 11] as {series[5:0], ratio[4:0]}, with the ratio a signed 5-bit number.
 
+- A cancel reads only the opcode, order ID and slot.
 - Ratio 0 marks an unused leg. Used legs may take any of the four positions.
 - Entry normalizes a sell strategy to a buy by negating every ratio and the limit. After that a positive ratio buys
   its leg at the ask price and a negative one sells it at the bid, and the leg's pair is its series with that side.
@@ -175,6 +186,11 @@ Leg k lies at bits [83+11k +: 11] as {series[5:0], ratio[4:0]}, with the ratio a
 Strategy words are decided one at a time in arrival order. The strategy book also removes filled strategies
 and decides waiting cancels, one request at a time. When several wait it takes a removal first, then a waiting
 cancel whose slot is no longer busy, then the next strategy word.
+
+Every strategy word is answered on the report port. An answer waits in the strategy book until a report queue
+entry is free, and no strategy word is taken meanwhile. With ``fill_ready`` low and no report waiting, the port
+therefore takes nine words (six answers held in the report queue and the report port, one waiting in the
+strategy book, two in the strategy port's skid buffer), and then ``strat_ready`` falls.
 
 Entry and rejection
 ~~~~~~~~~~~~~~~~~~~
@@ -216,8 +232,8 @@ A cancel names a slot and an order ID.
   is then decided again. If the walk filled the strategy, the slot is no longer valid and the answer is
   CANCEL_REJECT with reason FILLED. If the slot was granted again before the cancel is decided, it waits for
   that walk too. The answer follows the last FILL report of the walk it waited for.
-- Only one cancel can wait. While it waits, ``strat_rx`` takes no further strategy word, so ``strat_ready`` falls
-  once its skid buffer is full.
+- Only one cancel can wait. While it waits, the strategy book takes no further word, so the port takes two more
+  into its skid buffer and then ``strat_ready`` falls.
 
 Report word
 -----------
@@ -253,7 +269,9 @@ Evaluation outcomes
 A candidate is one issue of a pending strategy. It reaches the grant stage once, whether it took one evaluation
 pass or two, and has exactly one outcome there. Let P be the cycle in which it is picked. Its descriptor read is
 in P+1, its lookup in P+2 and its grant stage in G = P+9. For a two-pass candidate these are the cycles of its
-second pass, which carries the first pass's stale mark and displacement.
+second pass, which carries the first pass's stale mark and displacement. Its first pass, picked in P-1, is marked
+too, so every window below that opens at P+2 opens at P+1, on any of its pairs, slot events count from P-1, and
+the mark of a grant-stage hold is also made in G-2.
 
 - A candidate whose read, in any pass on any lane, was taken by a forced leg-book write is displaced. It counts
   only REFUSED_DISPLACED and is issued again with its reads reserved. A reserved read is never displaced.
@@ -282,17 +300,20 @@ A candidate is stale when any of these took place:
 - an applied level update on one of its pairs, at any level, decoded in a cycle from P+2 to G-1,
 - a walker commit write on one of its pairs put on the write bus in a cycle from P+2 to G,
 - a commit step on one of its pairs active in G-1, from the cycle before its first bus write to its last,
+- a grant-stage hold in G-1 of a level update on one of its pairs, unless the candidate in the grant stage is
+  refused as shifting (see `Leg update word`_),
 - an entry, cancel, removal or remaining-quantity write to its slot that is announced in G-1 or earlier and takes
   effect in P or later.
 
 A slot event is announced one cycle before it takes effect, so such an event marks the candidate exactly when it
 takes effect in a cycle from P to G. Only a remaining-quantity write that waits for the buffer takes effect
-later. A cancel of a busy slot marks the slot's candidates in the same way although it waits. A dropped update
-does not make a candidate stale. No update on a pair of the candidate is decoded in G, because ``leg_rx`` holds it
-for that cycle.
+later. A cancel of a busy slot marks the slot's candidates in the same way although it waits. A cancel answered
+NOT_FOUND is no slot event. A dropped update does not make a candidate stale, except through a grant-stage hold.
+While a candidate that is not stale is in G, no update on its pairs is decoded, because ``leg_rx`` holds it.
 
 - A refused or displaced candidate sets its slot's pending bit again at the end of G+1. The pick ignores a pending
-  bit whose slot is not valid. A failed or granted candidate does not set it.
+  bit whose slot is not valid. A failed or granted candidate does not set it. A pending bit set in the cycle of
+  its slot's pick stays set, so the slot is issued again.
 - A candidate that is not stale sees the same shift flags at its lookup and its grant, because only applied
   updates change them. Its headroom can differ between the two when a dropped update or a sync word changes R
   in between.
@@ -313,7 +334,7 @@ address    name                 access  reset  contents
 0x000      IDENT                RO             {16'h4C4D, 8'h01, LANES[7:0]}, 0x4C4D0102 at LANES = 2
 0x004      CONTROL              RW      0      bit 0 HALT, bit 1 CLEAR (reads 0)
 0x008      STATUS               RO             bit 0 READY, bit 1 SYNCED, bits [24:16] valid slots
-0x010      CYCLE                RO      0      clk cycles since the core reset ended
+0x010      CYCLE                RO      0      ``clk`` cycles since a core reset (see `Resets`_)
 0x014      UPD_APPLIED          RO      0      counter
 0x018      UPD_DROPPED          RO      0      counter
 0x01C      UPD_UNSYNCED         RO      0      counter
@@ -426,9 +447,13 @@ core logic, registers and counters cleared          at E1+5 and later edges
 ``fill_valid`` low                                  after E1+5
 AXI slave learns of the reset                       at the first ``axi_clk`` edge at or after E1+2
 AXI readies low                                     after that ``axi_clk`` edge, until READY
-``leg_ready`` and ``strat_ready`` may rise          once the series-map sweep has finished
+CYCLE reads 0, then counts one at every later edge  after R1+4
+series map cleared                                  at R1+5 to R1+68
+STATUS.READY 1                                      after R1+69
+``leg_ready`` and ``strat_ready`` high              after R1+70, first transfer at R1+71
 AXI slave serves again                              from the first ``axi_clk`` edge that sees READY,
-                                                    first handshake one ``axi_clk`` edge later
+                                                    first handshake at R1+72 or R1+73 by the phase of
+                                                    ``axi_clk``
 ==================================================  ====================================================
 
 - The reset clears slot-valid, pending, busy, the map-clear flags, the non-empty and shift flags, the lock bits,
@@ -440,22 +465,25 @@ AXI slave serves again                              from the first ``axi_clk`` e
   registers are cleared. An access accepted at or before that edge and not yet answered completes with SLVERR
   (read data 0). This holds even when the access already reached the registers, because the reset clears them.
 - A write of which only the address or only the data was accepted before the reset completes after READY with
-  SLVERR and no effect. A read held behind such a write also ends with SLVERR.
+  SLVERR and no effect. A read accepted before the reset and held behind such a write also ends with SLVERR.
 - A response already presented (``s_axi_bvalid`` or ``s_axi_rvalid`` high) stays unchanged until it is taken.
 - A master whose valid is already high when the slave serves again is served at once.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-=====================================================  ==========================
+=====================================================  =================================================
 event                                                  edge
-=====================================================  ==========================
+=====================================================  =================================================
 AXI readies low                                        after X3
 ``s_axi_bvalid``, ``s_axi_rvalid`` low, slave cleared  at X4 and later edges
-AXI readies high again, if the core is READY           after Y4
+AXI readies high again                                 after Y4, but if a core reset has its edge E1+2 at
+                                                       or before Y4, only once READY is 1 after that
+                                                       reset
 first handshake                                        at Y5
-=====================================================  ==========================
+=====================================================  =================================================
 
+- A core reset whose edge E1+2 comes after Y4 lowers the readies again as in `Core reset alone`_.
 - An access in flight gets no response. If it reached the registers before X4 it takes effect, and otherwise it
   does not.
 - The core, the registers, the counters and HALT go on without a pause.
@@ -472,9 +500,9 @@ North book:
   last = 1. An update dropped for an old count is thereby always followed by a current copy.
 - After a core reset of the slice, the north book applies every FILL report that the slice sent before the
   reset, those still in the gateway included. Only then does it set its counts for this slice to 0, send a sync
-  word, and send every level of every series and side. The slice drops every leg word until the sync word.
-  A report applied after the zeroing would leave the north book's count one ahead of ours for good, and every
-  later update on that pair would be dropped.
+  word, and send every level of every series and side. It sends a sync word only after a core reset of the
+  slice. The slice drops every leg word until the sync word. A report applied after the zeroing would leave the
+  north book's count one ahead of ours for good, and every later update on that pair would be dropped.
 - A change of several levels of one series and side is sent as consecutive words with last = 0 on all but the
   final one. From the first word until the last is applied, candidates using that pair are refused as shifting.
 - While its output is blocked, the north book may merge the resends of one series and side into one, with the
@@ -488,6 +516,10 @@ Gateway:
 - After a core reset of the slice it treats every strategy of the slice as removed. A report that was not
   transferred before the reset never took effect in the slice's view.
 - It must accept ``fill_valid`` falling without a transfer at a core reset.
+- It must raise ``fill_ready`` without waiting for ``strat_ready``, because the answers to strategy words wait for
+  free report queue entries (see `Strategy word`_).
+- A walk waits while the report queue is full, so while ``fill_ready`` stays low, a leg update on one of the
+  walk's pairs holds the leg port for as long.
 
 Both neighbours learn of a core reset of the slice from the chip's reset controller.
 
@@ -506,8 +538,8 @@ Update against commit on one leg
 Update against a candidate in flight
   An update applied before the candidate's lookup is seen by the candidate's lookup and read. One applied from
   the lookup up to and including the grant cycle makes the candidate stale, and the strategy is evaluated again
-  with the new data. An update on a pair of the candidate in the grant stage is held for that cycle. After the
-  grant the pair is locked.
+  with the new data. An update on a pair of the candidate in the grant stage is held for that cycle unless the
+  candidate is stale (see `Leg update word`_). After the grant the pair is locked.
 
 Entry against cancel on one slot
   Strategy words are decided in arrival order, so the outcome follows the port order. A cancel that arrives
@@ -534,10 +566,15 @@ Writes against reads on one macro
   A leg-book read returns the newest accepted word of its address, whether or not that word has reached the
   macro. A write that must be forced takes the macro from a read that is not reserved, and the candidate is
   displaced. A lookup returns the newest remaining quantity of its slot. An entry's descriptor and limit writes,
-  and a remaining-quantity write that waits behind a full buffer, take a cycle in which issue picks nothing. The
-  walker's order-ID read goes ahead of the strategy book's. The series map serves, in this order of priority,
-  the reset sweep, a read-modify-write's write, an update's scan read and a read-modify-write's read. The
-  arbitration of every macro is described in *Leg matcher plan*, section Memories.
+  the descriptor and limit read of a cancel that removes a strategy, and a remaining-quantity write that waits
+  behind a full buffer each wait for the port of those macros while the candidate issued in the previous cycle
+  reads them. Issue picks nothing while such an access waits, and picks again in the cycle in which the port is
+  free for it. Each access therefore leaves one issue cycle empty when the previous cycle issued a candidate,
+  unless a walker pass takes that cycle, and none otherwise. An entry or cancel that also waits for a full buffer
+  to be written can leave one cycle more empty. The walker's order-ID read goes ahead of the strategy book's. The
+  series map serves, in this order of priority, the reset sweep, a read-modify-write's write, an update's scan
+  read and a read-modify-write's read. The arbitration of every macro is described in *Leg matcher plan*, section
+  Memories.
 
 AXI access against a counter update
   Let the access act at ``clk`` edge n. A read returns the counter as it stood after edge n-1, so it includes

@@ -152,8 +152,13 @@ Other macros
   slot, limit and quantity. It is written in the first cycle in which issue does not read the macro. The lookup
   takes the quantity from the buffer when the slot matches. When the buffer is full and another quantity write
   waits, the strategy book asks issue to hold until the buffer is written.
-- An entry writes its descriptor and limit words in one macro cycle for which issue holds, and only with the
-  buffer empty.
+- An entry writes its descriptor and limit words in one macro cycle, and a cancel that removes a strategy reads
+  them in one, both only with the buffer empty.
+- The strategy book's hold request is high in each cycle in which an entry's write, a removing cancel's read or a
+  quantity write behind a full buffer waits for the port, and low in the cycle in which the access takes the
+  port, so issue picks again in that cycle. With the buffer empty, each access therefore takes exactly one cycle
+  in which issue picks nothing when the previous cycle issued a candidate, whose read holds the port, and none
+  otherwise.
 - The order-ID macro serves the walker's read ahead of the strategy book.
 - The series map is cleared by a sweep of 64 cycles after a core reset, one row a cycle, and READY follows one
   cycle after the sweep. Entry and removal update it by read-modify-write, since the macro has no bit mask. The
@@ -211,7 +216,9 @@ cycle  action                                                                   
   section Evaluation outcomes.
 - No path runs combinationally from a stale event into the grant. The write-bus register is compared with the
   records in stages 6 to 12, the decode of a cycle with the record in stage 12, and ``leg_book`` holds updates on
-  the pairs of the candidate in the grant stage.
+  the pairs of a candidate in the grant stage that is not stale. While it holds such a word for a candidate that
+  is not refused as shifting, it also marks the record in stage 12 that uses the word's pair. That mark is a
+  register input, like the decode's, and has no path into the grant.
 
 Issue
 ~~~~~
@@ -221,10 +228,10 @@ One issue slot a cycle is given, in this order of priority:
 #. the second pass of the previous issue (``LANES`` below 4),
 #. a walker pass, if the walker asks and the previous cycle was not reserved,
 #. nothing, if the strategy book asks for a free macro cycle, HALT is set, or the head word of ``leg_rx`` was held
-   in the previous cycle only because its pair belonged to the candidate in the grant stage (the stop is
-   registered, so it begins one cycle after the hold),
+   in the previous cycle on an unlocked pair of the candidate in the grant stage and that candidate was refused
+   as shifting (the stop is registered, so it begins one cycle after the hold),
 #. a pick from the reserved set (pending, valid, not busy, reserve set), if that set was not empty one cycle
-   earlier and the previous cycle did not try it,
+   earlier and the previous cycle was not reserved,
 #. a pick from the plain set (pending, valid, not busy, reserve clear).
 
 - A cycle is reserved when it sends a walker pass, a second pass of a reserved candidate, or tries the reserved
@@ -702,10 +709,13 @@ The models found three faults in the rules as first written, each now part of th
   for that write to land never released its lock. Strategies spinning on the locked pair kept the lane reading.
   A head that has waited long enough is now forced (see `Leg-book writes`_).
 - With eleven or more one-pass candidates on one pair refused and reissued, one of them stands in the grant stage
-  in every cycle, since a refused candidate is picked again 11 cycles after its last pick, and ``leg_rx`` holds an update on that pair for good. After a word with last = 0, this is a livelock,
-  because the word that would clear the shift flag is the one held. Issue therefore picks nothing while the
-  head word of ``leg_rx`` is held only because its pair belongs to the candidate in the grant stage. The stop is
-  registered, so the word is decided within 10 cycles (*Leg matcher interface*, section Leg update word).
+  in every cycle, since a refused candidate is picked again 11 cycles after its last pick, and ``leg_rx`` holds
+  an update on that pair for good. After a word with last = 0, this is a livelock, because the word that would
+  clear the shift flag is the one held. Issue therefore picks nothing in the cycle after one in which the head
+  word of ``leg_rx`` is held for a candidate in the grant stage that is refused as shifting. The stop is
+  registered, so the word is decided within 10 cycles. When the candidate in the grant stage is not refused as
+  shifting, the held word marks the candidate one stage behind stale instead, so the word is decided in the next
+  cycle and issue goes on (*Leg matcher interface*, section Leg update word).
 
 The models leave out, to finish each run within five minutes:
 
@@ -714,7 +724,10 @@ The models leave out, to finish each run within five minutes:
   slot, reject reasons, the series map, AXI, HALT and the counters,
 - in the pipeline model, all values (it tracks which addresses are written and when), headroom, walks of more
   than two steps, queues deeper than two entries, more than two leg words after reset, the series map, two-pass
-  candidates, HALT and reset.
+  candidates, HALT and reset,
+- in the pipeline model, the stale mark of a word held for the grant stage on the candidate one stage behind. The
+  model stops issue after every such hold, which the design does only for a candidate refused as shifting, so
+  ``pipeline_spin`` and ``pipeline_spin_no_RX`` check that case.
 
 The pipeline model's bounds (a step under 9 cycles, a queue head waiting under 7, a leg word held under 28) hold
 for its reduced sizes only. The design's bounds are derived in `Leg-book writes`_ and `The walk`_.
@@ -735,7 +748,9 @@ reports of the same walk filter them.
 run                          covers
 ===========================  =============================================================================
 ``test=workload``            throughput and latency figures, activity for power, no fill in a set that must
-                             not fill
+                             not fill, throughput with updates on a pair that every candidate reads (M4),
+                             the cycles with no pick for entries, removing cancels and a quantity write
+                             behind a full buffer (M5)
 ``test=reset_core``          four core resets at both ``clk`` phases of an ``axi_clk`` period with every
                              valid high and AXI traffic running, the sync sequence, UPD_UNSYNCED, a core
                              reset while a FILL report waits in the gateway (M1)
@@ -778,10 +793,16 @@ identity of *Leg matcher interface*, section Counters.
 
 The workload run gives the activity for power and prints two figures:
 
-- ``FIGURE evals_per_kcycle N``. The phase is 4,000 cycles of leg updates on 224 strategies of 1 to ``LANES``
-  legs, whose limits stand 4,000 to 6,000 ticks away, so that none fills. N is 1,000 times the increase of
-  EVALUATIONS over the phase, divided by the cycles from the first update's handshake to the counter's sampling
-  cycle less the latency of 13 cycles to the first evaluation. The goal is at least 950.
+- ``FIGURE evals_per_kcycle N``, the lower rate of two phases. The first is 4,000 cycles of leg updates on 224
+  strategies of 1 to ``LANES`` legs, whose limits stand 4,000 to 6,000 ticks away, so that none fills. Its rate
+  is 1,000 times the increase of EVALUATIONS over the phase, divided by the cycles from the first update's
+  handshake to the counter's sampling cycle less the latency of 13 cycles to the first evaluation. The second
+  keeps 200 strategies of ``LANES`` legs that never pass pending with an update every 150 cycles on the ask of
+  series 0, which every one of them reads. Its rate is 1,000 times the increase of EVALUATIONS between two
+  counter reads, divided by the cycles between their sampling cycles. The goal is at least 950.
+- The same run counts the cycles with no pick, as the cycles of a window less its evaluations and displaced
+  candidates, while 40 entries, 40 removing cancels or two one-step walks granted a cycle apart meet a stream of
+  one evaluation a cycle. It fails above 44 cycles for 40 entries or cancels, and above one for the walks.
 - ``FIGURE grant_latency_cycles N``. Eight uncontended trials, each one resting strategy of 1 to 4 legs one tick
   from its limit. N is the largest number of cycles from the update's handshake, in the testbench's own record,
   to the grant stamp of the first FILL report. The goal is at most 14.
