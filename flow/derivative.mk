@@ -85,7 +85,7 @@ $(DERIVATIVE_STAMPS)/place.sha: $(DERIVATIVE_STAMPS)/place_gp.sha derivative-sta
 	$(call derivative_stamp,place,$(DERIVATIVE_STAMPS)/place_gp.sha)
 
 $(DERIVATIVE_STAMPS)/cts.sha: $(DERIVATIVE_STAMPS)/place.sha derivative-stamps
-	$(call derivative_stamp,cts,$(DERIVATIVE_STAMPS)/place.sha $(CLOCK_SCRIPTS),CLOCK TREE)
+	$(call derivative_stamp,cts,$(DERIVATIVE_STAMPS)/place.sha $(CLOCK_SCRIPTS)$(if $(DERIVATIVE_INPUT_HOLD), $(FLOW_DIR)/input_hold.tcl),CLOCK TREE)
 
 $(DERIVATIVE_STAMPS)/grt.sha: $(DERIVATIVE_STAMPS)/cts.sha derivative-stamps
 	$(call derivative_stamp,grt,$(DERIVATIVE_STAMPS)/cts.sha $(FLOW_DIR)/route_layers.tcl,ROUTING)
@@ -182,8 +182,17 @@ equiv-4lane: $(DERIVATIVE_RESULTS)/$(DERIVATIVE_EQUIV_STAGE).def
 # CLOCK TREE
 cts-4lane: $(DERIVATIVE_RESULTS)/4_cts.def
 
+# A level that sets INPUT_HOLD_MARGIN repairs input hold without the port driver on the tree, before routing.
+DERIVATIVE_INPUT_HOLD := $(lastword $(shell sed -n 's/^export INPUT_HOLD_MARGIN = //p' $(DERIVATIVE_BASE_CONFIG) $(DERIVATIVE_CONFIG)))
+DERIVATIVE_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' $(FLOW_DIR)/config.mk)
 $(DERIVATIVE_RESULTS)/4_cts.def: $(DERIVATIVE_STAMPS)/cts.sha $(DERIVATIVE_PLACED_DEF)
 	$(DERIVATIVE_FLOW) do-4_1_cts do-4_cts
+	$(if $(DERIVATIVE_INPUT_HOLD),STAGE_DB=$(DERIVATIVE_RESULTS)/4_cts.odb LEG_ROOT=$(LEG_ROOT) \
+		LEG_MATCHER_CONSTRAINTS=$(DERIVATIVE_CONSTRAINTS) SLOW_LIBS="$(DERIVATIVE_SLOW_LIBS)" \
+		FAST_LIBS="$(DERIVATIVE_FAST_LIBS)" LAYER_PARASITICS_FILE=$(DERIVATIVE_LAYER_RC) \
+		DONT_USE_CELLS="$(DERIVATIVE_DONT_USE)" INPUT_HOLD_MARGIN=$(DERIVATIVE_INPUT_HOLD) \
+		$(PNR_RUN) $(FLOW_DIR)/input_hold.tcl > $(DERIVATIVE_BUILD)/input_hold.log 2>&1 \
+		|| { tail -20 $(DERIVATIVE_BUILD)/input_hold.log; exit 1; }; grep "^INPUT HOLD" $(DERIVATIVE_BUILD)/input_hold.log)
 	STAGE_DB=$(DERIVATIVE_RESULTS)/4_cts.odb STAGE_DEF=$@ $(PNR_RUN) $(FLOW_DIR)/write_def.tcl
 
 # ROUTING

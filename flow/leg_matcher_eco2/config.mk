@@ -26,3 +26,7 @@ export POST_PLACE_REPAIR = 1
 # raised capacitance already; the margins are the derivative's.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
+# The chip's timing views carry no port driver, and an input that meets hold only with it would leave them a hold
+# requirement above the neighbour's budget. Input hold is therefore repaired without the driver on the tree, at
+# the flow's hold margin.
+export INPUT_HOLD_MARGIN = 8
