@@ -326,11 +326,13 @@ set core_mean [mean_latency $core_pins clk]
 if {$core_mean eq ""} { utl::error FLW 7035 "no clk register exchanges data with axi_clk" }
 set root [[$block findBTerm axi_clk] getNet]
 set added 0
+# A build whose routed clk reaches the crossing earlier than this estimate names a larger AXI_BALANCE_GAP.
+set balance_gap [expr {[info exists ::env(AXI_BALANCE_GAP)] ? $::env(AXI_BALANCE_GAP) : 12.0}]
 while {1} {
     set axi_mean [mean_latency $axi_pins axi_clk]
     set gap [expr {$core_mean - $axi_mean}]
     utl::info FLW 7036 [format "axi_clk %.1f ps, clk at the crossing %.1f ps, gap %.1f ps" $axi_mean $core_mean $gap]
-    if {$gap < 12.0 || $added >= 40} break
+    if {$gap < $balance_gap || $added >= 40} break
     set driver ""
     foreach iterm [$root getITerms] { if {[$iterm isInputSignal]} { set driver [$iterm getInst] } }
     lassign [$driver getLocation] x y

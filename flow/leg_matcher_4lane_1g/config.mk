@@ -22,6 +22,10 @@ export SETUP_SLACK_MARGIN = 8
 # The tree step prices clock trunks at the capacitance per um that extraction gave the derivative's routed M6
 # trunks, 0.152 fF/um where the estimate had 0.167, so the axi_clk balance holds after routing.
 export CLOCK_WIRE_CAPACITANCE_SCALE = 0.91
+# Each delay buffer at the axi_clk root moves its tree by about 24 ps at SS, and the routed clk reached the
+# crossing 6.6 ps before the tree step's estimate, so buffers stop once clk leads by less than 18 ps there. The
+# routed axi_clk then leads or trails clk by at most 12.6 ps at SS, inside the 16 ps bound below.
+export AXI_BALANCE_GAP = 18
 
 # CHECKS
 # The clock report fails where axi_clk and clk part by more than 16 ps at the crossing registers at any corner,
