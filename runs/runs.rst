@@ -88,6 +88,14 @@ GS3    4       whole        +33.6      0         +8.8      n/a       0         7
 HR1    2       release ECO  +12.0      0         +11.6     n/a       0         68.1k  15,328       `release`_
 HR2    4       release ECO  +12.4      0         +6.9      n/a       0         74.6k  19,053       `release`_
 GR3    4       release      +33.6      0         +8.8      n/a       0         75.2k  19,115       `release`_
+HL1    2       final        +41.3      0         +5.3      46        0         68.0k  15,334       `handoff_layout`_
+HL2    2       final        +35.1      0         +8.8      44        0         68.0k  15,334       `handoff_layout`_
+HL3    4       final        +47.4      0         +9.4      0         0         74.4k  19,055       `handoff_layout`_
+HL4    4       final        +26.9      0         +8.3      2         0         75.2k  19,115       `handoff_layout`_
+HL5    4       final        +30.4      0         +9.7      4         0         75.2k  19,115       `handoff_layout`_
+HS6    2       whole        +43.1      0         +8.4      n/a       0         68.0k  15,334       `handoff_layout`_
+HS7    4       whole        +60.4      0         +9.1      n/a       0         74.4k  19,055       `handoff_layout`_
+GS4    4       whole        +32.9      0         +9.2      n/a       0         75.1k  19,115       `handoff_layout`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -108,6 +116,11 @@ the swap stage's extraction, HS rows the whole command in the working checkout. 
 ``record`` alone, for want of a recorded row; HS3 is the same run with ``--record``. HS4, HS5 and GS3 are release
 1.3's record runs on a fresh clone, HR1, HR2 and GR3 its release runs on a second.
 
+(5) HL rows are the hand-off layouts from the mended RTL on the updated kit under the derived SRAM derates, from
+the flow's final report: HL1 and HL2 the block (HL2 with input hold repaired without the port driver), HL3 the
+derivative at 1,111 ps, HL4 and HL5 the grade at 1,000 ps (HL5 with one ``axi_clk`` root buffer fewer). HS6,
+HS7 and GS4 are the whole command with ``--record`` in the working checkout on HL2, HL3 and HL5.
+
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst
 .. _two_lanes: two_lanes.rst
@@ -120,3 +133,4 @@ the swap stage's extraction, HS rows the whole command in the working checkout. 
 .. _derivative_layout: derivative_layout.rst
 .. _grade_layout: grade_layout.rst
 .. _handoff_eco: handoff_eco.rst
+.. _handoff_layout: handoff_layout.rst
