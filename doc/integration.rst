@@ -9,17 +9,13 @@ provide and keep. The ports, words and rules are in *Leg matcher interface*, and
 Views
 -----
 
-Chip integration takes one build for each level: ``leg_matcher_eco2`` for this block, ``leg_matcher_4lane_eco``
-for the four-lane derivative and ``leg_matcher_4lane_1g`` for its 1.0 GHz grade. The first two are the ECO build
-and the derivative closed again under SRAM derates taken from the kit's own corner ratios (section Hand-off ECO
-builds below, and *Leg matcher plan*, section Macro-timing ECO). ``make handoff`` writes the views of all three,
-into ``build/leg_matcher/eco2/handoff/``, ``build/leg_matcher_4lane/eco/handoff/`` and
-``build/leg_matcher_4lane_1g/handoff/``, building what they start from first if needed. The views of releases
-1.0.1 (the kit-update ECO, ``build/leg_matcher/eco/handoff/``) and 1.1 (the derivative,
-``build/leg_matcher_4lane/handoff/``) stay buildable with ``make handoff-superseded`` and are superseded. None of
-them is committed. Release 1.3 (commit 965b828) signed off the three hand-off builds on fresh clones
-(runs/release.rst, sections Release 1.3). The file names below are those of every build of this block; the derivative's and the
-grade's start with ``leg_matcher_4lane``.
+Chip integration takes one build for each level: ``leg_matcher_eco2`` for this block (``LANES = 2``),
+``leg_matcher_4lane_eco`` for the four-lane derivative and ``leg_matcher_4lane_1g`` for its 1.0 GHz grade. All
+three are full layouts from the current RTL on the updated kit (section Hand-off layouts). ``make handoff`` writes
+their views into ``build/leg_matcher_eco2/handoff/``, ``build/leg_matcher_4lane_eco/handoff/`` and
+``build/leg_matcher_4lane_1g/handoff/``, building the layouts first if needed. None of them is committed. The
+views of releases 1.0.1, 1.1 and 1.3, which came from ECO builds, are made at commit dcf2be9 only. The file names
+below are the block's. The derivative's and the grade's start with ``leg_matcher_4lane``.
 
 =====================================  ============================================================================
 file                                   contents
@@ -33,9 +29,12 @@ file                                   contents
 ``leg_matcher_slow.spef``,             the parasitics at each corner, extracted with the raised wire capacitance
 ``leg_matcher_typical.spef``,
 ``leg_matcher_fast.spef``
-``leg_matcher_func.sdc``,              the constraints of each mode, with the port budgets resolved to numbers
-``leg_matcher_shift.sdc``
+``leg_matcher_func.sdc``,              the constraints of each mode, with every port budget a plain number from
+``leg_matcher_shift.sdc``              the clock pin (section Port budgets)
 =====================================  ============================================================================
+
+The mode files of each build were read against its abstract LEF and slow Liberty, with the kit's cell Liberty,
+under a top module that only instantiates the block, and read without an error.
 
 Timing views
 ~~~~~~~~~~~~
@@ -47,9 +46,10 @@ Timing views
 - The timing model carries the block's clock tree insertion delay, so a port's timing counts from the edge at the
   clock pin. The source latency of each clock belongs to the chip.
 - The port budgets below hold only if the chip's timing of each neighbour's side fits them.
-- The SRAMs have a typical Liberty view only. Timing through them, in the block's views too, rests on that view
-  and is an estimate. The hand-off builds derate it by the kit's own corner ratios (section Hand-off ECO builds);
-  the superseded views of releases 1.0.1 and 1.1 carried a 10% derate.
+- The SRAMs have a typical Liberty view only. The constraints of all three builds, and the views written under
+  them, derate every SRAM arc by ratios derived from the kit's own flops, with the 5% OCV on top: 1.591 on late
+  delays and setup checks, 0.668 on early delays and 1.050 on hold checks (*Leg matcher plan*, section Macro
+  timing). Timing through the SRAMs rests on these derates and is an estimate.
 
 Pins
 ----
@@ -75,15 +75,15 @@ west     M4     AXI write           53.58 - 85.93     south to north: B, W and A
                                                       bit
 =======  =====  ==================  ================  ==========================================================
 
-The pin positions and their order are fixed at RTL freeze, and the ECO keeps them. The block uses M1 to M7 for
-signals and keeps M8 and M9 for its power straps, so the chip routes no signal over the block. Their stretches
-and pitches are derived in *Leg matcher plan*, section Pins.
+The pin positions and their order are fixed at RTL freeze, and the hand-off layout keeps them. The block uses M1
+to M7 for signals and keeps M8 and M9 for its power straps, so the chip routes no signal over the block. Their
+stretches and pitches are derived in *Leg matcher plan*, section Pins.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The block's constraints give each neighbour the external delay below, counted from the mean clock arrival at the
-port registers. The chip's timing of the neighbour's side must fit it.
+registers. The chip's timing of the neighbour's side must fit it.
 
 =============================  ===========  ==========
 ports                          clock        delay (ps)
@@ -95,6 +95,23 @@ ports                          clock        delay (ps)
 ``scan_*`` (shift mode)        both         3,000
 =============================  ===========  ==========
 
+The hand-off mode files carry each budget as a plain number from the clock pin. The constraints step adds the
+mean clock arrival at the registers (macros and clock gates left out) to each input delay and subtracts it from
+each output delay. It takes the slow corner's mean for ``-max`` delays and the fast corner's for ``-min`` delays,
+as measured in each corner's view session (``build/<level>/handoff/arrival/slow.txt``, ``typical.txt`` and
+``fast.txt``, in ps):
+
+===========================  =========================  =============================
+build                        ``clk`` SS / TT / FF (ps)  ``axi_clk`` SS / TT / FF (ps)
+===========================  =========================  =============================
+``leg_matcher_eco2``         393.68 / 297.60 / 242.08   418.04 / 308.53 / 243.70
+``leg_matcher_4lane_eco``    356.30 / 266.71 / 215.10   366.08 / 270.29 / 213.89
+``leg_matcher_4lane_1g``     352.51 / 263.24 / 212.44   340.33 / 251.36 / 199.10
+===========================  =========================  =============================
+
+On the block a leg input thus has 843.68 ps (450 + 393.68) as its maximum input delay and 242.08 ps as its
+minimum, and a fill output 166.32 ps (560 - 393.68) as its maximum output delay and -242.08 ps as its minimum.
+
 Clocks
 ------
 
@@ -105,24 +122,26 @@ Clocks
 - The crossing between the two clocks lies inside the block and is timed there as if both arrived at their pins
   with no offset. Any skew between the two pins comes out of that crossing's slack, so the chip must balance the
   two clock pins of every slice and time that skew against the block's own figures.
-- The tree builder balanced the ``axi_clk`` tree to within 12 ps of the ``clk`` tree's mean arrival at the
-  crossing registers, on its wire estimate. On the routed ECO build ``axi_clk`` arrives 31.0 ps after ``clk`` there
-  at SS, 17.8 ps at TT and 8.3 ps at FF, because the routed ``clk`` trunks are faster than the estimate. They
-  carry less capacitance per micron than the estimate gives them, the root more so under its double spacing,
-  and they lie on M6 and M7 rather than on the estimate's M4 to M7. Every path between the clocks keeps at least 17.3 ps of hold and 154 ps of setup slack
-  (runs/handoff_timing.rst).
+- On the hand-off layout ``axi_clk`` arrives 25.3 ps after ``clk`` at the crossing registers at SS, 10.8 ps at
+  TT and 1.1 ps at FF. Every path between the clocks keeps at least 22.2 ps of hold (at FF, ``clk`` to
+  ``axi_clk``) and 75.4 ps of setup (at SS, ``axi_clk`` to ``clk``).
 - In shift mode both clocks run at 10 ns.
 
-The insertion delay of each clock from its pin to its registers, on the routed ECO build with the raised
-capacitance (clock report K3, mean of the active edges; the SRAM clock pins for ``clk`` lie within 4 ps of its
-mean at each corner):
+The insertion delay of each clock from its pin to its registers, mean of the active edges and range, comes from
+``make report-clocks-block`` on the hand-off layout of commit f143720, with the raised capacitance. The crossing
+figures above come from the same report.
 
-===========  =======================  =======================  =======================
-clock        SS (ps)                  TT (ps)                  FF (ps)
-===========  =======================  =======================  =======================
-``clk``      372.4 (364.6 to 388.8)   277.6 (270.0 to 288.6)   223.1 (214.9 to 231.1)
-``axi_clk``  399.6 (397.1 to 400.8)   294.6 (292.6 to 296.0)   232.3 (230.4 to 233.7)
-===========  =======================  =======================  =======================
+=====================  =======================  =======================  =======================
+clock                  SS (ps)                  TT (ps)                  FF (ps)
+=====================  =======================  =======================  =======================
+``clk``                400.4 (388.4 to 421.3)   302.3 (292.7 to 318.9)   245.5 (236.2 to 259.6)
+``clk``, SRAM pins     399.8 (383.2 to 407.2)   300.3 (288.2 to 306.0)   242.7 (233.0 to 247.4)
+``axi_clk``            424.3 (423.0 to 426.0)   312.9 (311.6 to 314.4)   246.8 (245.4 to 247.8)
+=====================  =======================  =======================  =======================
+
+The report times the tree behind the port driver that the block's constraints put on the clock pins. The mode
+files take their means from the view sessions instead (section Port budgets), which have no port driver. At
+every level those means lie 3.1 to 13.1 ps below the report's.
 
 The chip clock unit aligns the two clocks at the block's pins, so these delays matter to it only against the
 neighbours' own trees. The Liberty views carry them already.
@@ -169,7 +188,7 @@ Scan
 - The kit's scan flop has only an inverted output, so a chain's data is inverted at every stage. The chip's
   test program must take the chain order and inversions from the netlist.
 - Shift mode holds ``scan_en`` high and runs both clocks at 10 ns, with 3,000 ps of external delay on the scan
-  ports. The project's scan shift simulation shifts every chain of the ECO netlist.
+  ports. The project's scan shift simulation shifts every chain of each hand-off netlist.
 - The SRAMs are not in the chains.
 
 Power
@@ -179,28 +198,28 @@ Power
   each rail. Their positions are in *Leg matcher plan*, section Power grid.
 - The grid inside the block is designed to be fed from the chip's bumps directly above it, one bump of each rail
   over each of its straps, in two rows. The chip's bump plan must place the slice's bumps so.
-- Until that bump plan is known, the drop is computed with feed points on each strap at y = 19 and 69 um. The
-  figure holds only for bumps at about those points.
+- Until that bump plan is known, the drop is computed with feed points on each strap at y = 19 and 69 um. A
+  drop figure holds only for bumps at about those points.
 - The block takes the whole static drop limit of 3% on each rail, measured from the bumps. This holds only
   because no chip-level grid stands between the bumps and the block. A chip grid that fed the block through its
   own straps would need a share of the 3%, and the block's grid would then have to be checked against the rest.
 - Each SRAM counts 3.05 mW, so the 8 macros of ``LANES = 2`` count 24.4 mW. The grid was sized against a
   vectorless estimate of 122 mW for the placed design at ``LANES = 4``, well above the 50 mW of the plan.
-- Sign-off run E1 measured 43.8 mW for the ECO build with the workload's activity, and a static drop of 1.79%
-  (12.5 mV) on each rail. The SRAMs' share of both rests on their typical Liberty and the 0.5 mW that the limits
-  add, so it is an estimate.
+- Sign-off run HS6 measured 43.2 mW for the block's hand-off layout with the workload's activity, 24.4 mW of it in
+  the SRAMs, and a static drop of 1.78% (12.5 mV) on the worse rail. The SRAMs' share of both rests on their
+  typical Liberty and the 0.5 mW that the limits add, so it is an estimate.
 
 Estimates and limits of these notes
 -----------------------------------
 
 - The SRAMs have a typical view only. Their timing, power and share of the drop are estimates, in the block's
   views too.
-- The drop figure holds for feed points at about the assumed bump rows, and only while no chip grid stands between
+- A drop figure holds for feed points at about the assumed bump rows, and only while no chip grid stands between
   the bumps and the block.
 - The chain order and inversions are not written out for the chip's test program, apart from the netlist.
 - Hold at the inputs is met with a minimum input delay of 0 and no driver on the port, counted from the mean clock
-  arrival as in the port budgets. The chip needs to guarantee no minimum arrival beyond that. The sessions that
-  write the views read worst hold +14.76 ps at SS, +8.80 ps at TT and +4.62 ps at FF (runs/handoff_timing.rst).
+  arrival as in the port budgets. The chip needs to guarantee no minimum arrival beyond that. The views' own hold
+  figures are in section Hand-off layouts.
 
 Four-lane derivative
 --------------------
@@ -209,15 +228,16 @@ Four-lane derivative
 hard block with its own cell name, so that both can stand in one chip library. Its ports, words, registers and
 rules are those above, with IDENT at 0x4C4D0104 (*Leg matcher interface*), and its pins keep the same edges,
 layers and order by interface. Everything in the sections above holds for it unless this section says
-otherwise. It is not signed off yet: the run records give what was run on it.
+otherwise. The run records give what was run on it.
 
 Views
 ~~~~~
 
-``make handoff`` also writes the derivative's views into ``build/leg_matcher_4lane/handoff/``, from its routed
-database and the updated kit, in the same way and under the same rules as the block's: ``leg_matcher_4lane.gds``,
-``.lef``, ``.v``, ``leg_matcher_4lane_slow.lib``, ``_typical.lib`` and ``_fast.lib``, the SPEF of each corner with
-the raised wire capacitance, and ``leg_matcher_4lane_func.sdc`` and ``_shift.sdc``. None of them is committed.
+``make handoff`` also writes the views of the derivative's hand-off build, ``leg_matcher_4lane_eco``, into
+``build/leg_matcher_4lane_eco/handoff/``, in the same way and under the same rules as the block's:
+``leg_matcher_4lane.gds``, ``.lef``, ``.v``, ``leg_matcher_4lane_slow.lib``, ``_typical.lib`` and ``_fast.lib``,
+the SPEF of each corner with the raised wire capacitance, and ``leg_matcher_4lane_func.sdc`` and ``_shift.sdc``.
+None of them is committed.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -240,19 +260,20 @@ west     M4     AXI write            59.48 - 95.58
 Clocks and scan
 ~~~~~~~~~~~~~~~
 
-Insertion delay from each clock pin to its registers on the routed derivative (run Q9, the layout of DS1, mean
-of the active edges and range, extraction with the raised capacitance):
+Insertion delay from each clock pin to its registers, mean of the active edges and range, from
+``make report-clocks-derivative`` on the hand-off layout of commit f143720, with the raised capacitance:
 
 ===========  =======================  =======================  =======================
 clock        SS (ps)                  TT (ps)                  FF (ps)
 ===========  =======================  =======================  =======================
-``clk``      367.9 (357.8 to 383.7)   278.1 (269.4 to 289.6)   226.3 (217.5 to 235.8)
-``axi_clk``  376.7 (375.3 to 378.5)   277.7 (276.3 to 279.8)   219.0 (217.7 to 221.1)
+``clk``      369.4 (358.1 to 383.7)   275.5 (266.5 to 290.9)   221.2 (210.5 to 237.3)
+``axi_clk``  372.8 (371.4 to 374.2)   275.0 (273.5 to 276.5)   217.2 (215.5 to 218.7)
 ===========  =======================  =======================  =======================
 
-At the crossing registers ``axi_clk`` arrives 13.8 ps after ``clk`` at SS, 1.9 ps at TT and 6.2 ps before it at
-FF, and every path between the clocks keeps at least 15.1 ps of hold. The 16 scan chains hold 15,644 flops, chain
-15 the 98 ``axi_clk`` flops, and each chain ends on a flop that the reset clears.
+At the crossing registers ``axi_clk`` arrives 8.0 ps after ``clk`` at SS, 4.6 ps at TT and 1.5 ps at FF. Every
+path between the clocks keeps at least 18.1 ps of hold (at FF, ``clk`` to ``axi_clk``) and 196.4 ps of setup (at
+SS, ``axi_clk`` to ``clk``). The 16 scan chains hold 15,644 flops, chain 15 the 98 ``axi_clk`` flops, and each
+chain ends on a flop that the reset clears.
 
 Power
 ~~~~~
@@ -260,9 +281,9 @@ Power
 The derivative's supply pins are its M9 straps, 7 of VDD and 8 of VSS, 1.8 um wide and 50 um apart for each rail,
 at the block's x positions (VDD from 37.08 um and VSS from 12.08 um). Its drop is computed with feed points on each
 strap at y = 19 and 69 um, as for the block, and holds only for bumps at about those points. The die is 9.7 um
-taller than the block's, so the upper bump row lies 29 um below its north edge. With the workload's activity the
-derivative draws 58.8 mW, 36.7 mW of it in the 12 SRAMs, and the static drop is 1.94% (13.6 mV) on VDD and
-1.26% (8.8 mV) on VSS (run Q9, an estimate for the SRAMs' share). It too takes the whole limit of 3%.
+taller than the block's, so the upper bump row lies 29 um below its north edge. It too takes the whole limit of
+3%. With the workload's activity its hand-off layout draws 58.4 mW, 36.6 mW of it in the 12 SRAMs, and the
+static drop is 1.94% (13.6 mV) on the worse rail (sign-off run HS7, an estimate for the SRAMs' share).
 
 1.0 GHz grade
 -------------
@@ -277,73 +298,61 @@ Views
 ~~~~~
 
 ``make handoff`` also writes the grade's views, through ``make handoff-1g``, into
-``build/leg_matcher_4lane_1g/handoff/`` from the grade's routed database, under the same rules and the same file
+``build/leg_matcher_4lane_1g/handoff/`` from the grade's hand-off layout, under the same rules and the same file
 names as the derivative's: ``leg_matcher_4lane.gds``, ``.lef``, ``.v``, ``leg_matcher_4lane_slow.lib``,
 ``_typical.lib`` and ``_fast.lib``, the SPEF of each corner with the raised wire capacitance, and
-``leg_matcher_4lane_func.sdc`` and ``_shift.sdc``. None of them is committed. The sessions that write them,
-without a port driver, read worst setup +30.9 ps at SS and worst hold +19.9 ps at SS, +8.2 ps at TT and +6.1 ps
-at FF (layout G6).
+``leg_matcher_4lane_func.sdc`` and ``_shift.sdc``. None of them is committed.
 
-Clocks and SRAM timing
-~~~~~~~~~~~~~~~~~~~~~~
+Clocks
+~~~~~~
 
 ``clk`` has a period of 1,000 ps and ``axi_clk`` one of 2,000 ps, aligned at the pins as for the block, with the
 same uncertainty (33 ps setup, 8 ps hold). Shift mode runs both clocks at 10 ns. Insertion delay from each clock
-pin to its registers on the grade's final layout (layout G6, ``make report-clocks-1g``, mean of the active edges
-and range, extraction with the raised capacitance):
+pin to its registers, mean of the active edges and range, from ``make report-clocks-1g`` on the hand-off layout
+of commit 743e39a, with the raised capacitance:
 
 ===========  =======================  =======================  =======================
 clock        SS (ps)                  TT (ps)                  FF (ps)
 ===========  =======================  =======================  =======================
-``clk``      344.1 (331.1 to 366.0)   257.0 (247.0 to 275.1)   207.4 (197.4 to 224.5)
-``axi_clk``  347.5 (346.4 to 348.6)   256.5 (255.4 to 257.9)   202.7 (201.4 to 204.3)
+``clk``      359.5 (350.8 to 377.7)   268.0 (259.7 to 281.7)   216.0 (207.4 to 227.2)
+``axi_clk``  347.4 (345.9 to 348.6)   256.4 (254.8 to 257.8)   202.6 (200.7 to 204.2)
 ===========  =======================  =======================  =======================
 
-The grade's tree prices its clock trunks at the capacitance that extraction gives them, so at the crossing
-registers ``axi_clk`` arrives 9.8 ps after ``clk`` at SS, 5.4 ps after it at TT and 1.3 ps after it at FF,
-within the grade's bound of 16 ps at every corner. Every path between the clocks keeps at least 10.9 ps of hold
-(at FF, ``clk`` to ``axi_clk``) and 146.8 ps of setup (at SS, ``axi_clk`` to ``clk``).
-
-The SRAMs have a typical Liberty view only. In place of the block's 10%, the grade's constraints, and the views
-written under them, derate every SRAM arc by the kit's own corner ratios with the 5% OCV on top: 1.591 on late
-delays and setup checks, 0.668 on early delays and 1.050 on hold checks. Timing through the SRAMs rests on these
-derates and is an estimate.
+At the crossing registers ``axi_clk`` arrives 9.6 ps before ``clk`` at SS, 9.3 ps at TT and 11.1 ps at FF,
+within the grade's bound of 16 ps at every corner. Every path between the clocks keeps at least 11.7 ps of hold
+(at FF, ``clk`` to ``axi_clk``) and 194.0 ps of setup (at SS, ``axi_clk`` to ``clk``).
 
 Power
 ~~~~~
 
 The grade's supply pins, grid and feed points are the derivative's, and it too takes the whole limit of 3%. At
 1.0 GHz each SRAM counts 3.32 mW (2.82 mW from its Liberty and the 0.5 mW that the limits add), 39.8 mW for the
-12. The whole sign-off of the final layout (GS1, layout G6) gave 64.6 mW with the workload's activity, of which
-39.9 mW in the SRAMs, and a static drop of 2.12% (14.9 mV) under the 3% limit. The SRAMs' share is an estimate.
+12. With the workload's activity the grade's hand-off layout draws 64.4 mW, 39.9 mW of it in the SRAMs, and the
+static drop is 2.28% (15.9 mV) on the worse rail, under the 3% limit (sign-off run GS4). The SRAMs' share is an
+estimate.
 
-Hand-off ECO builds
--------------------
+Hand-off layouts
+----------------
 
-``leg_matcher_eco2`` (cell ``leg_matcher``) and ``leg_matcher_4lane_eco`` (cell ``leg_matcher_4lane``) are the
-kit-update ECO build and the four-lane derivative with 101 and 52 cells swapped in place to their SLVT twins, of
-the same footprint and pins (runs/handoff_eco.rst, runs HE1 and HD1). No cell moved, none was added and no wire
-changed, so their outlines, pins, LEF abstracts, grids, clock trees, scan chains and clock insertion delays are
-those given above for the block and the derivative (``make report-clocks-eco2`` and
-``make report-clocks-eco-4lane`` gave the same figures).
+The three hand-off builds are full layouts from the current RTL on the updated kit, under the SRAM derates of
+section Timing views, at 1,111 ps for the block and the derivative and at 1,000 ps for the grade. None of them is
+an ECO. The names ``leg_matcher_eco2`` and ``leg_matcher_4lane_eco`` are kept so that chip integration takes each
+level under the name it already uses.
 
-Their constraints, and the views written under them, derate every SRAM arc by the kit's own ratio of SS and FF to
-TT with the 5% OCV on top, in place of 10%: 1.591 on late delays and setup checks, 0.668 on early delays and
-1.050 on hold checks. A leg-book read at SS is then 346.8 ps in place of 240 ps. Under these derates the swaps
-took setup at SS from -34.77 to +12.75 ps on the block and from -10.12 to +12.04 ps on the derivative, on the
-flow's extraction with the raised capacitance; hold at FF stays +12.10 and +7.90 ps (runs/handoff_eco.rst). Timing
-through the SRAMs rests on the typical view and is an estimate.
+- The block keeps the outline, pin positions, macro placement and power grid fixed at RTL freeze, made by the same
+  scripts.
+- The derivative and the grade keep the derivative's plan (section Four-lane derivative).
+- The block's input hold is repaired without the port driver once the clock tree stands, before routing, because
+  the views carry no driver. Its inputs therefore meet hold with a minimum input delay of 0 and no port driver.
 
-The sessions that write the views, without a port driver, read (``views_*.log`` of each hand-off folder):
+The sessions that write the views time the functional mode without a port driver, with the clock uncertainty of
+the constraints. They read these worst slacks (lines ``worst slack max`` and ``worst slack min`` of
+``build/<level>/handoff/views_slow.log``, ``views_typical.log`` and ``views_fast.log``):
 
-===========================  ==================  ==================  ==================
-build                        SS setup / hold     TT setup / hold     FF setup / hold
-===========================  ==================  ==================  ==================
-``leg_matcher_eco2``         +12.75 / +14.76     +205.77 / +8.80     +282.47 / +4.62
-``leg_matcher_4lane_eco``    +12.04 / +19.88     +205.63 / +10.10    +288.85 / +2.36
-===========================  ==================  ==================  ==================
-
-The figures are in ps. The hold figures at FF are those of the released views, since the swaps were on setup
-paths only: +4.62 ps on a strategy input of the block and +2.36 ps on the derivative, both on input paths with no
-macro and no port driver. The hold margin of +5 ps holds under sign-off's constraints, which give the port its
-driver; with an ideal edge at the pin the chip must allow for these figures.
+===========================  ======================  ======================  ======================
+build                        SS setup / hold (ps)    TT setup / hold (ps)    FF setup / hold (ps)
+===========================  ======================  ======================  ======================
+``leg_matcher_eco2``         +35.10 / +10.87         +203.50 / +5.72         +265.37 / +2.96
+``leg_matcher_4lane_eco``    +47.43 / +20.12         +219.68 / +8.94         +284.14 / +6.41
+``leg_matcher_4lane_1g``     +30.38 / +17.75         +137.85 / +10.78        +192.46 / +8.26
+===========================  ======================  ======================  ======================

@@ -1096,48 +1096,40 @@ netlist, with coverage and mutants. The goals stay at least 950 evaluations per 
 microsecond at 1.0 GHz) and at most 14 cycles from a leg update to its first grant. The grade's limits hold
 ``clk`` at 1.0 ns and ``axi_clk`` at 2.0 ns, with the derivative's other limits and goals.
 
-Macro-timing ECO
+Hand-off layouts
 ----------------
 
 Release 1.2 timed the released builds under the grade's SRAM derates (1.591 on late delays and setup checks,
 0.668 on early delays, 1.050 on hold checks). The leg-book read grows from 240 to 347 ps at SS, and the reads
-into lane 1's triple price miss setup: the ECO build by 34.8 ps on 12 endpoints, the derivative by 10.1 ps on
-11, the frozen build by 29.5 ps on 10. The two builds that chip integration receives are closed again under
-these derates by ECO on their routed databases. The frozen build stands on the superseded kit and is not handed
-off: it keeps its release 1.0 sign-off, and its miss stays listed.
+into lane 1's triple price missed setup: the ECO build by 34.8 ps on 12 endpoints, the derivative by 10.1 ps on
+11, the frozen build by 29.5 ps on 10. Release 1.3 closed the first two again by in-place threshold swaps (the
+macro-timing ECO, made at commit dcf2be9). The issue holds of the RTL were then mended (section Issue), which
+changes logic that no swap can carry, so each build that chip integration receives is laid out again from the
+current RTL. The frozen build stands on the superseded kit and is not handed off: it keeps its release 1.0
+sign-off, and its miss stays listed.
 
-- Names: ``leg_matcher_eco2`` (top cell ``leg_matcher``) on the ECO build's routed database and
-  ``leg_matcher_4lane_eco`` (top cell ``leg_matcher_4lane``) on the derivative's, built under
-  ``build/leg_matcher/eco2`` and ``build/leg_matcher_4lane/eco``. Each includes its own limits file: the level's
-  limits with a typical-view derate of at least 30% each way, which the derived derates meet (33.2% early,
-  59.1% late) and the 10% derates do not. Clocks, modes, ports and periods (1,111 and 2,222 ps) are unchanged.
-- Constraints: every mode and every copy (sign-off, flow, views) of both builds is in
-  ``constraints/derived_derates`` and takes the derived fragment, which ``make macro-derates`` checks against the
-  kit, in place of the 10% macro derates. The released builds' constraints and the kit-update ECO's stage
-  scripts keep their bytes; the new ECOs have their own stage scripts, which take the constraints folder as a
-  variable.
-- Measure first: both released layouts are timed under the new constraints before any change, setup at SS and
-  TT and hold at FF, TT and SS, in both modes, with the endpoints below 0 and below +10 ps counted by unit.
-- Size of the fix: the failing cones hold about 690 ps of logic after the read at SS. To reach +10 ps that logic
-  must get 44.8 ps (6.5%) faster in the ECO build and 20.1 ps (2.9%) in the derivative. The SLVT share is 2.12%
-  and 3.27% against the 32% cap.
-- Means, least disturbance first: in-place swaps to a faster threshold of the same footprint, then buffers in
-  free sites with every frozen cell fixed, then ECO routing of the touched nets. Each ``[frozen]`` table starts at
-  the released routed DEF and keeps outline, pins, pin order, ports, logic, clock tree and placement, with V7,
-  M8, V8 and M9 unchanged; a cell that must move is listed in ``except`` with its reason. The RTL, the clock
-  tree, the scan chains, the pins, the macros and the grid stay as released, so there is no useful skew here.
-- Margins: setup at least +10 ps at SS and hold at least +5 ps at FF under sign-off's constraints in both modes.
-  The 10 ps covers the ECO's extraction against sign-off's. Hold buffers near the macros stay, since the
-  macro-capture hold falls by 2.5 ps under the 1.050 check. The views' sessions, without a port driver, report
-  their own hold figures, which the integration notes give as they are.
-- Power and drop: sign-off's power and ir judge both builds; the drop stays under 3% per rail.
-- Verification: the same RTL and bench, so the lock, design and bench checks carry the same figures. Sign-off's
-  equivalence, gate simulation and workload run on the ECO'd netlists, and the own checks (floorplan, frozen
-  macros and grid, SLVT share, banned cells, scan shift through all chains, four-state reset on the final
-  netlist, clock report at three corners) on each new build.
-- Hand-off and sign-off: ``make handoff`` writes both new builds' views and the grade's. ``make signoff`` runs
-  the command on the three hand-off builds, one for each level, with every build's own checks beside it, and
-  ``make signoff-superseded`` on the frozen, ECO and derivative builds, which make still builds since the new
-  ECOs start from them. Release 1.3 compares the superseded builds with release 1.2 (DEF, netlists, flow SPEF and
-  views by md5, GDS record by record without its header dates); where they are equal, their release 1.2 verdicts
-  stand.
+- Names: the sign-off configurations keep release 1.3's names, ``leg_matcher_eco2`` (top cell ``leg_matcher``)
+  for the block, ``leg_matcher_4lane_eco`` (top cell ``leg_matcher_4lane``) for the derivative and
+  ``leg_matcher_4lane_1g`` for the grade, built under ``build/<name>``. Each includes its own limits file, whose
+  typical-view derate of at least 30% each way the derived derates meet (33.2% early, 59.1% late). Clocks,
+  modes, ports and periods are unchanged.
+- Floorplan: the block keeps its outline, pins, macro row and grid (section Floorplan); the derivative and the
+  grade keep the derivative's (section Four-lane derivative). The same scripts make them.
+- Constraints: every mode and copy (sign-off, flow, views) of the block and the derivative is in
+  ``constraints/derived_derates``, at 1,111 ps, and the grade's in its own folder at 1,000 ps; both take the
+  derived fragment, which ``make macro-derates`` checks against the kit.
+- Flow: the updated kit from synthesis on, setup repaired on the legal placement before the clock tree (the grade's
+  remedy for the same SRAM read paths), setup and hold margins of 10 and 8 ps after the tree (8 ps of setup for the
+  grade). The derivative takes the grade's placement swelling and clock-wire pricing. The block repairs input hold
+  without the port driver on the tree, at 8 ps, so that its views need no minimum arrival from the chip. Each
+  level may stop the ``axi_clk`` root buffers at its own gap; the grade stops at 18 ps.
+- Margins: setup and hold at least 0 under sign-off's constraints in both modes, hold at least 0 at every corner
+  in the views' sessions without a port driver, and the grade's crossing within 16 ps at every corner.
+- Verification: the extended workload run measures the throughput with updates on a pair that every candidate
+  reads and the issue cycles lost to entries, cancels and buffered writes; sign-off's bench, gate simulation,
+  coverage, mutants and equivalence run on the new RTL and netlists, and the own checks (floorplan, SLVT share,
+  banned cells, scan shift through all chains, four-state reset on the final netlist, clock report at three
+  corners) on each layout.
+- Hand-off and sign-off: ``make handoff`` writes the three builds' views, with the port budgets of each mode file
+  given as numbers from the clock pin. ``make signoff`` runs the command on the three configurations, one at a
+  time, with the own checks beside it.
