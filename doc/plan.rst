@@ -822,7 +822,8 @@ does not finish within its minute on the whole slice.
 draw                   all modules  control logic  survivors
 =====================  ===========  =============  =========================================================
 default                30 of 30     17 of 20       lane 0 gate enable, reset of C, bit 26 of CYCLE
-``--seed 2``           29 of 30     19 of 20       commit tag of a queue entry, RRESP after a write
+``--seed 2``           28 of 30     19 of 20       commit tag of a queue entry, one bit of the release decode,
+                                                   RRESP after a write
 derivative, default    29 of 30     18 of 20       reserve bit of slot 137 in the plain-set mask, a reserved
                                                    pick not counted as a reserved cycle, lane 0 gate enable
 =====================  ===========  =============  =========================================================
@@ -857,6 +858,11 @@ while a remaining quantity waits.
   few cycles before the write reaches the replica. Reads forward from the queue and still return the word, so only
   the release comes earlier. The specification bounds the release from above (M2) and not from below, so no port
   shows it.
+- One bit of the release decode in ``series_scan`` with its valid term stuck at 0 (``slot_decode``, second draw).
+  The bit is that of slot 136. Only a release clears a busy bit, so once slot 136 is granted it is never issued
+  again and a cancel of it waits for good. Every bench run passes with it, which points to no run granting slot
+  136. No test was written for it, since the bench is the specification's and an added bench would not count at
+  a release.
 - ``s_axi_rresp`` also loaded at the response of a write (``axi_regs``, second draw). RRESP then changes while
   ``s_axi_rvalid`` is low, and the next read loads it again before RVALID rises. AXI4-Lite and *Leg matcher
   interface* leave RRESP free while RVALID is low, so no transfer differs.

@@ -185,4 +185,9 @@ judges nothing: 3.07% on VDD at 110 mW for the block, 2.61% for the derivative.
 CI (``.ci/run`` with an empty home on a clean clone of commit 743e39a, beside GS4 at the lowest priority) passed,
 16 of 16, in 9 min 50 s.
 
-Not run: the DRC deck's other window draws, the mutant draw with seed 2, and a release run on a fresh clone.
+The block's mutant draw with seed 2 (``--only lock,design,bench,mutants --seed 2``, four workers, beside the
+release clone's build) caught 28 of 30 and 19 of 20: 1 and 90 survive as on the earlier RTL, and 6 survives as well
+(``rtl/slot_decode.sv:12: u_series_scan.u_release.valid stuck at 0``), one bit of the release decode. The mutated
+netlist compares the slot index with 8'h88 there, so the bit is slot 136's. No test was written for it.
+
+Not run: the DRC deck's other window draws.

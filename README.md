@@ -191,8 +191,9 @@ placement and grid are those fixed at RTL freeze, made by the same scripts; `leg
   plan shows where the estimate was short.
 - Mutants 95, 100 and 101 of the block's default draw survive (the lane 0 gate enable, the reset of C and bit 26
   of CYCLE), and the derivative's and the grade's draws leave 11, 93 and 108; the plan argues why each changes
-  nothing at the ports or registers within a bench run (section Surviving mutants). The draw with seed 2 was not
-  run on the mended RTL.
+  nothing at the ports or registers within a bench run (section Surviving mutants). The block's draw with seed 2
+  caught 28 of 30 and 19 of 20 on the mended RTL: 1 and 90 survive as before, and 6, slot 136's bit of the
+  release decode, survives too, with no test written for it (plan, section Surviving mutants).
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
 - The DRC deck judges a fifth of the die's windows a draw; each hand-off layout had one draw, in its whole
   sign-off, and all were clean.
