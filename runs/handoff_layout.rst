@@ -117,7 +117,7 @@ for the other levels, and the block's layout built again after it is equal by md
 Hand-off constraints
 --------------------
 
-Once the tree is built, the port-budget helper that the mode files call returns one register's clock pin, and
+Once the tree is built, the port-budget procedure that the mode files call returns one register's clock pin, and
 the mode files written by the views step held lines such as ``set_input_delay 450.0000 -clock [get_clocks {clk}]
 -rise -max -add_delay -reference_pin [get_pins {...}] [get_ports {leg_data[0]}]``, which the abstract views
 cannot resolve. Each view session now records its corner's mean clock arrival (flow/handoff_views.tcl), and the
@@ -131,7 +131,7 @@ The written files were read once against the abstract views without the netlist:
 block's LEF, its slow Liberty and the kit's cell Liberty, under a top module that only instantiates the block,
 with ``read_sdc`` of both modes and one ``report_checks``. All six files read without an error. The only
 warnings are the SRAM derate lines, whose macro libraries the abstract does not load. The same read of the file
-as the tree-aware helper wrote it stopped at its first budget line:
+as the tree-aware procedure wrote it stopped at its first budget line:
 
 ::
 
