@@ -190,4 +190,5 @@ release clone's build) caught 28 of 30 and 19 of 20: 1 and 90 survive as on the 
 (``rtl/slot_decode.sv:12: u_series_scan.u_release.valid stuck at 0``), one bit of the release decode. The mutated
 netlist compares the slot index with 8'h88 there, so the bit is slot 136's. No test was written for it.
 
-Not run: the DRC deck's other window draws.
+The release runs of the same layouts, HR3, HR4 and GR4 on a fresh clone of commit 9a91a72, and one more DRC draw of
+each, are in runs/release.rst, section Release 1.4. Not run: the DRC deck's other window draws.

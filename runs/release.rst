@@ -503,3 +503,42 @@ Not checked
 - The SRAMs have typical views only, so their paths, power and share of the drop are estimates.
 - Sign-off's RTL check rests one compare point, ``u_eval_sum.passed``, on random cycles, not a proof.
 - Power and drop use the workload's activity from the bench, which is not the chip's traffic.
+
+Release 1.4
+-----------
+
+Release 1.4 hands off the three layouts made from the mended RTL (runs/handoff_layout.rst): ``leg_matcher_eco2``,
+``leg_matcher_4lane_eco`` and ``leg_matcher_4lane_1g``. Their record runs HS6, HS7 and GS4 were made in the
+working checkout, and the record was committed before commit 9a91a72. The release run used a fresh clone of
+commit 9a91a72 with an empty build folder. make built the three layouts and their views at eight flow threads in
+9 minutes 16 seconds, and ``make signoff SIGNOFF_FLAGS=--release`` then ran the command on each configuration at
+eight workers, one at a time, with the own checks beside them, 81 minutes in all.
+
+Compared with the working checkout's files, which HS6, HS7 and GS4 judged: the final DEF, final netlist and flow
+extraction of all three layouts are equal by md5, and so is every hand-off view (Liberty and SPEF at three
+corners, LEF, netlist, both modes' constraints). The GDS files differ only in the header dates, by a
+record-by-record compare that skips the dates of the library and structure headers; the compare was seen to fail
+on a copy with one byte flipped at each of three places. The compare was ad hoc and is not committed.
+
+- HR3 (``leg_matcher_eco2``): SIGNOFF PASS, 28 checks passed, goals and the record (18 of 18) among them, about
+  23 minutes.
+- HR4 (``leg_matcher_4lane_eco``): SIGNOFF PASS, 28 passed, goals and the record (18 of 18) among them, about
+  27 minutes.
+- GR4 (``leg_matcher_4lane_1g``): SIGNOFF PASS, 28 passed, goals and the record (18 of 18) among them, about
+  27 minutes.
+- The own checks and self-tests of the three layouts passed, 36 of 36.
+
+The lock check was not applicable in the clone, which has no locked limits beside it; in the working checkout
+``signoff lock`` gives LOCK PASS, and HS6, HS7 and GS4 passed it. Every recorded figure equals the committed
+record. Excerpt::
+
+    SIGNOFF PASS leg_matcher_eco2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leg_matcher_4lane_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leg_matcher_4lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    checks: 36 passed, 0 failed
+    sign-off commands: exit 0; own checks: exit 0
+
+One more DRC draw of each layout ran in the working checkout beside the release run, ``signoff run
+signoff/CONFIG.toml -j 4 --only drc --seed 2`` with its own ``--out``, at the lowest priority: the block on 63 of
+its 315 windows and the derivative and the grade on 78 of 390 each, all with no violation (47,000, 109,016 and
+107,762 stock markers not judged).

@@ -96,6 +96,9 @@ HL5    4       final        +30.4      0         +9.7      4         0         7
 HS6    2       whole        +43.1      0         +8.4      n/a       0         68.0k  15,334       `handoff_layout`_
 HS7    4       whole        +60.4      0         +9.1      n/a       0         74.4k  19,055       `handoff_layout`_
 GS4    4       whole        +32.9      0         +9.2      n/a       0         75.1k  19,115       `handoff_layout`_
+HR3    2       release      +43.1      0         +8.4      n/a       0         68.0k  15,334       `release`_
+HR4    4       release      +60.4      0         +9.1      n/a       0         74.4k  19,055       `release`_
+GR4    4       release      +32.9      0         +9.2      n/a       0         75.1k  19,115       `release`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -119,7 +122,8 @@ the swap stage's extraction, HS rows the whole command in the working checkout. 
 (5) HL rows are the hand-off layouts from the mended RTL on the updated kit under the derived SRAM derates, from
 the flow's final report: HL1 and HL2 the block (HL2 with input hold repaired without the port driver), HL3 the
 derivative at 1,111 ps, HL4 and HL5 the grade at 1,000 ps (HL5 with one ``axi_clk`` root buffer fewer). HS6,
-HS7 and GS4 are the whole command with ``--record`` in the working checkout on HL2, HL3 and HL5.
+HS7 and GS4 are the whole command with ``--record`` in the working checkout on HL2, HL3 and HL5, and HR3, HR4
+and GR4 release 1.4's release runs on a fresh clone of commit 9a91a72.
 
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst

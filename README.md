@@ -30,9 +30,11 @@ runs/leg_matcher_4lane_1g_handoff_routed.png (`make flow-image-block DERIVATIVE_
 
 The three hand-off columns come from runs HS6, HS7 and GS4, the whole sign-off of each configuration with
 `--record` in the working checkout, on the layouts that make builds from commit 743e39a (runs HL2, HL3 and HL5),
-and from the own checks of the same layouts (runs/handoff_layout.rst). All three gave SIGNOFF PASS, goals
-included. The frozen build's column comes from run S9 of release 1.1 (runs/release.rst), on the RTL and kit of
-release 1.0; it is the build that met the targets on the kit as installed and is not handed off.
+and from the own checks of the same layouts (runs/handoff_layout.rst). All three gave SIGNOFF PASS, goals included,
+and the release runs HR3, HR4 and GR4 on a fresh clone of commit 9a91a72 repeated every recorded figure against the
+record (runs/release.rst, section Release 1.4). The frozen build's column comes from run S9 of release 1.1
+(runs/release.rst), on the RTL and kit of release 1.0; it is the build that met the targets on the kit as installed
+and is not handed off.
 
 | target | limit | frozen build (S9) | block `leg_matcher_eco2` (HS6) | derivative `leg_matcher_4lane_eco` (HS7) | 1.0 GHz grade `leg_matcher_4lane_1g` (GS4) |
 | --- | --- | --- | --- | --- | --- |
@@ -58,10 +60,16 @@ one to `LANES` legs, and updates every 150 cycles on the ask of series 0, which 
 strategies reads (runs/handoff_layout.rst). The hold in the views is that of the sessions that write them, at
 FF with an ideal edge at each input, which the integration notes promise.
 
-The last release is 1.3, commit 965b828, whose hand-off builds were the ECOs of the ECO build and the derivative
-(runs/release.rst, sections Release 1.3). The hand-off layouts of this commit supersede them but have had no
-release run on a fresh clone yet. Releases 1.0.1, 1.1 and 1.2 are commits 4b419d4, bbb05b6 and 025420b; their
-runs and verdicts are in runs/release.rst.
+Release 1.4 is commit 9a91a72. On a fresh clone built by make from an empty build folder (9 minutes),
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS against the record for `leg_matcher_eco2` (HR3),
+`leg_matcher_4lane_eco` (HR4) and `leg_matcher_4lane_1g` (GR4), goals included, with the own checks and
+self-tests passing, 36 of 36, in 81 minutes. The clone's layouts, netlists, extractions and views are equal by
+md5 to those that HS6, HS7 and GS4 judged, and its GDS files record by record but for the header dates. The
+commits after 9a91a72 change only the run records and the documents. Release 1.4 supersedes release 1.3
+(commit 965b828), whose hand-off builds were the ECOs of the ECO build and the derivative; releases 1.0.1, 1.1,
+1.2 and 1.3 are commits 4b419d4, bbb05b6, 025420b and 965b828, and their runs and verdicts are in
+runs/release.rst.
+
 ## Repository
 
 | folder | contents |
@@ -165,8 +173,8 @@ placement and grid are those fixed at RTL freeze, made by the same scripts; `leg
 
 ## Open
 
-- The hand-off layouts are signed off in the working checkout (HS6, HS7, GS4) and have had no release run on a
-  fresh clone, so the last release stays 1.3, whose hand-off builds they supersede.
+- Release 1.4's record runs were made in the working checkout and its release runs on one fresh clone, so no
+  record run was made on a clean clone; the clone's files are equal to those that the record runs judged.
 - A two-word change on a pair under evaluation still stops issue for up to 10 cycles: when the candidate in the
   grant stage is refused as shifting, the held word keeps the registered issue stop, since the bench run
   `test=lock_races` requires that word to be held exactly 10 cycles when eleven or more one-pass strategies fill
@@ -195,8 +203,8 @@ placement and grid are those fixed at RTL freeze, made by the same scripts; `leg
   caught 28 of 30 and 19 of 20 on the mended RTL: 1 and 90 survive as before, and 6, slot 136's bit of the
   release decode, survives too, with no test written for it (plan, section Surviving mutants).
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
-- The DRC deck judges a fifth of the die's windows a draw; each hand-off layout had one draw, in its whole
-  sign-off, and all were clean.
+- The DRC deck judges a fifth of the die's windows a draw; each hand-off layout had two draws (the default in its
+  whole sign-off and seed 2, runs/release.rst, section Release 1.4), all clean, which may overlap.
 - The derivative's routing margin is thin: its tightest spot is at 95% of what detailed routing can fill.
 - Sign-off's extraction grounds a coupling piece under 0.1 fF on one of its two nets only, so a per-net comparison
   of its SPEFs across a change of rules shows nets above the rules' ratio (runs/eco.rst).
