@@ -47,7 +47,7 @@ and is not handed off.
 | port budgets (leg 450, strategy 500, fill 560, AXI 1,200 ps) | as stated | sdc and slack pass, port skew 12.1 ps | sdc and slack pass, port skew 17.6 ps | sdc and slack pass, port skew 9.2 ps | sdc and slack pass, port skew 11.1 ps |
 | SLVT share of instances | at most 32% | 2.12% | 2.41% | 6.10% | 6.47% |
 | static IR drop per rail, 3 mW per SRAM (estimate) | at most 3% | 1.79% (12.5 mV) at 43.6 mW | 1.78% (12.5 mV) at 43.2 mW | 1.94% (13.6 mV) at 58.4 mW | 2.28% (15.9 mV) at 64.4 mW |
-| throughput, strategies that fit the lanes: the lower of updates on 224 strategies and updates every 150 cycles on the pair that 200 strategies read | at least 950 evaluations per 1,000 cycles | 970 | 975 | 983 | 983 at 1.0 ns |
+| throughput, strategies that fit the lanes: the lower of updates on 224 strategies and updates every 150 cycles on the pair that 200 strategies read | at least 950 evaluations per 1,000 cycles | 970, the first workload alone (933 on the second, RTL of release 1.0) | 975 | 983 | 983 at 1.0 ns |
 | leg update to lock grant, no contention | at most 14 cycles | 14 (13 for one or two legs) | 14 | 13 | 13 |
 | banned cells (kit update) | 0 | 0 | 0 | 0 | 0 |
 | instances | about 50,000 (estimate); cap 100,000 at four lanes | 68,132 synthesized, 78,358 placed | 68,027 synthesized, 77,477 placed | 74,427 synthesized, 86,220 placed | 75,145 synthesized, 86,844 placed |
