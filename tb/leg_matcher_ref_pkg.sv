@@ -1219,7 +1219,9 @@ package leg_matcher_ref_pkg;
       int slot;
       strategy_record record;
       slot = arrival.word.limit[7:0];
-      if (walk_open && walk_slot == slot) begin
+      // A cancel of the walking strategy is answered after the walk's last FILL report, one with another order ID
+      // at once, while the walk goes on.
+      if (walk_open && walk_slot == slot && slots[slot] != null && slots[slot].order_id == arrival.word.order_id) begin
         close_walk();
       end
       record = slots[slot];

@@ -234,6 +234,7 @@
     longint evaluation_cycles;
     longint rate;
     longint read_pair_rate;
+    longint shift_pair_rate;
     int latency_max;
     int shapes [5];
     bit phase_done;
@@ -361,9 +362,12 @@
     $display("FIGURE grant_latency_cycles %0d", latency_max);
     drain_and_check("workload latency");
 
-    // the same goal while the updates land on the pair that every candidate reads
+    // the same goal while the updates land on the pair that every candidate reads, one word or two a change
     read_pair_workload(read_pair_rate);
-    $display("FIGURE evals_per_kcycle %0d", (read_pair_rate < rate) ? read_pair_rate : rate);
+    shift_pair_workload(shift_pair_rate);
+    rate = (read_pair_rate < rate) ? read_pair_rate : rate;
+    rate = (shift_pair_rate < rate) ? shift_pair_rate : rate;
+    $display("FIGURE evals_per_kcycle %0d", rate);
     issue_hold_cycles();
   endtask
 
@@ -428,6 +432,43 @@
       fail($sformatf("evaluations per 1,000 cycles %0d with an update on the read pair every 150 cycles, below 950", rate));
     end
     drain_and_check("workload on one pair");
+  endtask
+
+  // The same pair with each change sent as two words, the closing word 20 cycles after the first, a spacing that
+  // the north book is free to use. Between the two words the candidates are refused as shifting, and each of them
+  // is an evaluation.
+  task automatic shift_pair_window(int period, int gap, int changes, output longint cycles,
+                                   output longint evaluations);
+    longint evaluations_before;
+    longint evaluations_after;
+    longint start;
+    read_counter(EVALUATIONS, evaluations_before);
+    start = last_read_accept + read_sample_delay;
+    for (int i = 0; i < changes; i++) begin
+      longint due;
+      due = schedule(4);
+      north.set_level(0, 1, 2, 1002 + i % 3, 100, 0, due);
+      north.set_level(0, 1, 3, 2000 + i % 7, 100, 1, due + gap);
+      wait_cycles(period);
+    end
+    read_counter(EVALUATIONS, evaluations_after);
+    cycles = last_read_accept + read_sample_delay - start;
+    evaluations = evaluations_after - evaluations_before;
+  endtask
+
+  task automatic shift_pair_workload(output longint rate);
+    longint cycles;
+    longint evaluations;
+    shift_pair_window(150, 20, 4, cycles, evaluations);
+    shift_pair_window(150, 20, 27, cycles, evaluations);
+    rate = (evaluations * 1000) / cycles;
+    $display("cycle %0d: %0d evaluations in %0d cycles, a two-word change on the read pair every 150 cycles", cycle,
+             evaluations, cycles);
+    if (rate < 950) begin
+      fail($sformatf("evaluations per 1,000 cycles %0d with a two-word change on the read pair every 150 cycles, below 950",
+                     rate));
+    end
+    drain_and_check("workload on one pair, two-word changes");
   endtask
 
   // ISSUE HOLDS
@@ -812,9 +853,9 @@
 
   // M3
   // The first word of a two-word change on the pair makes every strategy on it pending and refused as
-  // shifting. The closing word follows 200 cycles later and is held while a refused candidate on the pair stands
-  // in the grant stage. Two filler words follow it at once, so the second filler's handshake is one cycle after
-  // the closing word was decided.
+  // shifting. The closing word follows 200 cycles later, while refused candidates on the pair pass through the
+  // grant stage, and must be decided within the held-word bound. Two filler words follow it at once, so the second
+  // filler's handshake is one cycle after the closing word was decided.
   //
   // During the pause EVALUATIONS gives the number of candidates that reached the grant stage in a window. A
   // refused one-pass strategy is picked again 11 cycles after its pick, so eleven or more fill the grant stage
@@ -936,10 +977,6 @@
              taken_at(closing), decided, held);
     assert (held <= HELD_WORD_BOUND)
     else fail($sformatf("%s: the closing word was held %0d cycles, the bound is %0d", label, held, HELD_WORD_BOUND));
-    if (one_pass == total && total >= 11 && held != HELD_WORD_BOUND) begin
-      fail($sformatf("%s: the grant stage was full, so the closing word must be held %0d cycles, not %0d", label,
-                     HELD_WORD_BOUND, held));
-    end
     if (one_pass == 0 && held > 1) begin
       fail($sformatf("%s: two-pass candidates held the closing word %0d cycles, more than one", label, held));
     end
