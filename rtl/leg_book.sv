@@ -7,8 +7,7 @@ module leg_book (
   input  logic [127:0] word,              // bits [127:84] are reserved
   // verilator lint_on UNUSEDSIGNAL
   output logic         take,
-  output logic         grant_hold,        // head update held for the grant stage, pair not locked or shifting
-  output logic         grant_wait,        // the same for a shifting candidate, a cycle later
+  output logic         grant_hold,        // head update held for the grant stage, pair not locked
   input  logic [127:0] lock,
   input  logic         lock_any,
   input  logic         grant_valid,       // candidate in the grant stage
@@ -58,7 +57,6 @@ module leg_book (
   logic        count_match;
   logic        pair_locked;
   logic        pair_granting;
-  logic        grant_held;
   logic        update_hold;
   logic        sync_take;
   logic        apply;
@@ -89,26 +87,15 @@ module leg_book (
 
   assign count_match   = count == commit_total[pair];
   assign pair_locked   = lock[pair];
-  assign pair_granting = grant_valid & ~grant_stale & (|grant_match);
+  assign pair_granting = grant_valid & ~grant_stale & ~grant_shifting & (|grant_match);
   assign commit_take   = commit_request & ~reserved_hold;
   assign update_hold   = pair_locked | pair_granting | commit_take | map_busy | reserved_hold;
 
   // GRANT-STAGE HOLD
   // A word held for a grant-stage candidate marks the candidate of its pair one stage behind stale, as its own
-  // decode would one cycle later, so the word is decided in the next cycle. A stale candidate is refused, so it
-  // holds no word. The lock case is left out, since the release ends it.
-  assign grant_held = word_valid & synced & is_update & pair_granting & ~pair_locked;
-  assign grant_hold = grant_held & ~grant_shifting;
-
-  // A candidate refused as shifting is picked again 11 cycles later, and after a word with last = 0 the word held
-  // for it is the one that ends the shift. Issue then stops, from the cycle after the hold to the decision.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      grant_wait <= 1'b0;
-    end else begin
-      grant_wait <= grant_held & grant_shifting;
-    end
-  end
+  // decode would one cycle later, so the word is decided in the next cycle. A stale or shifting candidate is
+  // refused whatever the word says, so it holds no word. The lock case is left out, since the release ends it.
+  assign grant_hold = word_valid & synced & is_update & pair_granting & ~pair_locked;
 
   // DECISION
   always_comb begin

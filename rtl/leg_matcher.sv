@@ -54,7 +54,6 @@ module leg_matcher #(
   logic [127:0] leg_word;
   logic         leg_take;
   logic         grant_hold;
-  logic         grant_wait;
   logic         strat_word_valid;
   logic [127:0] strat_word;
   logic         strat_take;
@@ -372,7 +371,6 @@ module leg_matcher #(
     .word           (leg_word),
     .take           (leg_take),
     .grant_hold     (grant_hold),
-    .grant_wait     (grant_wait),
     .lock           (lock),
     .lock_any       (lock_any),
     .grant_valid    (grant_valid),
@@ -432,7 +430,6 @@ module leg_matcher #(
     .valid          (slot_valid),
     .two_pass       (two_pass),
     .hold_request   (hold_request),
-    .grant_wait     (grant_wait),
     .walker_request (walker_request),
     .walker_two     (walker_two),
     .walker_grant   (walker_grant),

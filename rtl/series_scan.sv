@@ -8,7 +8,6 @@ module series_scan (
   input  logic [255:0] valid,
   input  logic [255:0] two_pass,
   input  logic         hold_request,
-  input  logic         grant_wait,
   input  logic         walker_request,
   input  logic         walker_two,
   output logic         walker_grant,
@@ -67,7 +66,7 @@ module series_scan (
   assign issue_two   = issue_walker ? issue_more : two_pass[issue_slot];
   assign second_due  = issue_valid & ~issue_pass & issue_two;
   assign walker_take = ~second_due & walker_request & ~last_reserved;
-  assign pick_enable = ~second_due & ~walker_take & ~hold_request & ~grant_wait & ~halt;
+  assign pick_enable = ~second_due & ~walker_take & ~hold_request & ~halt;
   assign walker_grant = walker_take;
 
   // ROTATING PICK
