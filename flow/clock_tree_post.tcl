@@ -101,8 +101,9 @@ proc settled_value {net depth} {
     if {$net eq "NULL"} { return x }
     set name [$net getName]
     if {[info exists ::settled($name)]} { return $::settled($name) }
+    # Logic has no loop but through flops, so the recursion ends; a net still in progress reads unknown. A cone is
+    # followed to its end, since an unknown cut short would be kept for a net that other flops share.
     set ::settled($name) x
-    if {$depth > 24} { return x }
     foreach term [$net getBTerms] {
         if {[$term getIoType] eq "INPUT"} { return [set ::settled($name) [expr {$name in $::reset_nets ? 0 : "x"}]] }
     }
