@@ -6,7 +6,7 @@ table keeps every finding that was shown with a failing case, its severity, the 
 specification, and the run that covers it. Findings R1 to R9 and S1 to S6 come from the first review and C1 to C6
 from the second. Findings M1 to M3 come from the protocol models, which were checked against the fixed plan, and M4
 and M5 from the bench's workload run with updates on a pair that every candidate reads and with the issue holds
-counted. Findings D1 to D3 come from a review of the four-lane derivative against its budgets, and the rows after
+counted; M4 covers changes of one word and of two. Findings D1 to D3 come from a review of the four-lane derivative against its budgets, and the rows after
 them from the derivative's own runs. Findings G1 to G5 come from a review of the 1.0 GHz grade against its budgets,
 limits and mode changes, and G6 from the grade's own runs. Findings T1 to T6 come from a review of the macro-timing
 ECO of the hand-off builds against its frozen tables, margins, modes and run time.
@@ -199,26 +199,25 @@ transfer, and minor otherwise.
        an update on that pair for good. After a word with last = 0 the strategies are refused as shifting, and
        the word that would end the shift is the one held.
      - critical
-     - A word held for a candidate in the grant stage that is not stale, on an unlocked pair, marks the candidate
-       of its pair one stage behind stale, as an applied word's decode would a cycle later, so the word is decided
-       in the next cycle and issue goes on. When the candidate in the grant stage is refused as shifting, no mark
-       is made, and issue picks nothing from the cycle after the hold to the word's decision. That stop is
-       registered, so the word is held at most 10 cycles, and exactly 10 when eleven or more one-pass candidates
-       fill the grant stage.
+     - A candidate in the grant stage that is stale or refused as shifting holds no word, since no word can
+       change its outcome, so the word that ends a shift is decided as if the grant stage were empty. A word held
+       for a candidate in the grant stage that is neither, on an unlocked pair, marks the candidate of its pair
+       one stage behind stale, as an applied word's decode would a cycle later, so the word is decided in the
+       next cycle and issue goes on. Grant-stage holds alone hold a word at most 1 cycle, within the bound of 10.
      - model runs ``pipeline_spin`` and ``pipeline_spin_no_RX`` (the shift case), bench run ``test=lock_races``
        (a two-word change under ten, eleven and twelve refused one-pass strategies, twelve of two legs, six of
-       three, twelve of four, and eleven of one with three of four, held 10 cycles whenever eleven or more
-       one-pass strategies fill the grant stage), bench run ``test=workload`` (updates on the pair that every
-       candidate reads, 975 evaluations per 1,000 cycles at two lanes and 983 at four)
+       three, twelve of four, and eleven of one with three of four, the closing word held 0 cycles in each),
+       bench run ``test=workload`` (two-word changes on the pair that every candidate reads)
    * - M4
      - 200 resting strategies whose legs all read the ask of series 0, with an update on that ask every 150
        cycles. Each update was held for the candidate in the grant stage, and issue stopped for about ten cycles
-       per update, giving 933 evaluations per 1,000 cycles against 950.
+       per update, giving 933 evaluations per 1,000 cycles against 950. With each change sent as two words, the
+       closing word 20 cycles after the first, the closing word was held for a candidate refused as shifting,
+       and issue stopped until its decision: 933 again.
      - serious
-     - The held word marks the candidate one stage behind the grant stage stale (row M3), so issue stops only
-       for a candidate refused as shifting.
-     - bench run ``test=workload`` (updates on the pair that every candidate reads, 975 evaluations per 1,000
-       cycles at two lanes and 983 at four)
+     - The held word marks the candidate one stage behind the grant stage stale, and a candidate refused as
+       shifting holds no word (row M3), so no held word stops issue.
+     - bench run ``test=workload`` (updates on the pair that every candidate reads, one word or two a change)
    * - M5
      - An entry, a cancel that removes a strategy and a remaining-quantity write behind a full buffer each held
        issue for two cycles.

@@ -121,7 +121,8 @@ order of arrival:
 ``leg_rx`` holds a level update, without deciding it, in a cycle in which any of these holds:
 
 - its pair is locked by a granted strategy,
-- its pair belongs to the candidate in the grant stage and that candidate is not stale,
+- its pair belongs to the candidate in the grant stage and that candidate is neither stale nor refused as
+  shifting,
 - the leg-book write bus is taken by a commit,
 - the series-map port serves a request of higher priority (see `Requests that meet`_),
 - a reserved lane read falls in the cycle in which the update's write would reach the lanes.
@@ -130,24 +131,23 @@ A held word holds every word behind it. An update on a locked pair therefore blo
 walk. We accept this because walks are short and it keeps the port in order.
 
 A cycle in which the head word is held because its pair belongs to the candidate in the grant stage, and the
-pair is not locked, is a grant-stage hold. In a grant-stage hold whose candidate is not refused as shifting,
-``leg_book`` marks stale the candidate one stage behind the grant stage if it uses the word's pair, as an applied
-word's decode would one cycle later. The mark is made whatever the word's count. That candidate then holds no
-word in the grant stage, so the word is decided in the next cycle unless another rule holds it. Issue goes on
+pair is not locked, is a grant-stage hold. In a grant-stage hold ``leg_book`` marks stale the candidate one stage
+behind the grant stage if it uses the word's pair, as an applied word's decode would one cycle later. The mark is
+made whatever the word's count. That candidate then holds no word in the grant stage, so no two grant-stage holds
+fall in adjacent cycles, and the word is decided in the next cycle unless another rule holds it. Issue goes on
 meanwhile.
 
-When the candidate in the grant stage is refused as shifting, no candidate is marked, and issue picks nothing in
-the cycle after each such hold. A run of such holds therefore stops issue from the cycle after the first one to the
-cycle of the word's decision. Only second passes and walker passes are issued then. The stop matters after a word
-with last = 0, when eleven or more one-pass candidates on the pair are refused as shifting and reissued. A refused
-candidate is picked again 11 cycles after its last pick, so one of them stands in the grant stage in every cycle,
-and the held word is the one that would end the shift. A candidate picked in the first held cycle still reaches the
-grant stage nine cycles later. A two-pass candidate picked then reaches it ten cycles later, but its first pass
-leaves the grant stage empty one cycle earlier, and the word is decided in that cycle. The word is therefore held
-in grant-stage holds for at most 10 cycles, counted from the first held cycle to the cycle before its decision, and
-for exactly 10 when eleven or more one-pass candidates fill the grant stage. For example, a word taken at the end
-of cycle 0 and held from cycle 1 is decided in cycle 11 at the latest. Other hold rules can add their own cycles,
-and a grant of the candidate locks the pair, so that the word then waits for the walk.
+A stale candidate and one refused as shifting hold no word, since they are refused whatever a word decoded in
+their grant cycle says. This matters after a word with last = 0: eleven or more one-pass candidates on the pair,
+refused as shifting and reissued, fill the grant stage in every cycle, since a refused candidate is picked again
+11 cycles after its last pick, and the next word on the pair is the one that ends the shift. It is decided as if
+the grant stage were empty.
+
+Grant-stage holds alone therefore hold a word for at most 1 cycle, within the bound of 10 cycles on a word held
+for the candidate in the grant stage, counted from the first held cycle to the cycle before its decision. For
+example, a word taken at the end of cycle 0 and held in a grant-stage hold in cycle 1 is decided in cycle 2.
+Other hold rules can add their own cycles, and a grant of the candidate locks the pair, so that the word then
+waits for the walk.
 
 ``leg_ready`` is low while the skid buffer is full or any lane write queue of the leg book is full.
 
@@ -300,8 +300,7 @@ A candidate is stale when any of these took place:
 - an applied level update on one of its pairs, at any level, decoded in a cycle from P+2 to G-1,
 - a walker commit write on one of its pairs put on the write bus in a cycle from P+2 to G,
 - a commit step on one of its pairs active in G-1, from the cycle before its first bus write to its last,
-- a grant-stage hold in G-1 of a level update on one of its pairs, unless the candidate in the grant stage is
-  refused as shifting (see `Leg update word`_),
+- a grant-stage hold in G-1 of a level update on one of its pairs (see `Leg update word`_),
 - an entry, cancel, removal or remaining-quantity write to its slot that is announced in G-1 or earlier and takes
   effect in P or later.
 
@@ -309,7 +308,8 @@ A slot event is announced one cycle before it takes effect, so such an event mar
 takes effect in a cycle from P to G. Only a remaining-quantity write that waits for the buffer takes effect
 later. A cancel of a busy slot marks the slot's candidates in the same way although it waits. A cancel answered
 NOT_FOUND is no slot event. A dropped update does not make a candidate stale, except through a grant-stage hold.
-While a candidate that is not stale is in G, no update on its pairs is decoded, because ``leg_rx`` holds it.
+While a candidate that is neither stale nor shifting is in G, no update on its pairs is decoded, because
+``leg_rx`` holds it.
 
 - A refused or displaced candidate sets its slot's pending bit again at the end of G+1. The pick ignores a pending
   bit whose slot is not valid. A failed or granted candidate does not set it. A pending bit set in the cycle of
@@ -537,9 +537,10 @@ Update against commit on one leg
 
 Update against a candidate in flight
   An update applied before the candidate's lookup is seen by the candidate's lookup and read. One applied from
-  the lookup up to and including the grant cycle makes the candidate stale, and the strategy is evaluated again
-  with the new data. An update on a pair of the candidate in the grant stage is held for that cycle unless the
-  candidate is stale (see `Leg update word`_). After the grant the pair is locked.
+  the lookup up to the cycle before the grant cycle makes the candidate stale, and the strategy is evaluated
+  again with the new data. An update on a pair of the candidate in the grant stage is held for that cycle unless
+  the candidate is stale or refused as shifting (see `Leg update word`_); either is refused and evaluated again.
+  After the grant the pair is locked.
 
 Entry against cancel on one slot
   Strategy words are decided in arrival order, so the outcome follows the port order. A cancel that arrives

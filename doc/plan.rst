@@ -216,9 +216,9 @@ cycle  action                                                                   
   section Evaluation outcomes.
 - No path runs combinationally from a stale event into the grant. The write-bus register is compared with the
   records in stages 6 to 12, the decode of a cycle with the record in stage 12, and ``leg_book`` holds updates on
-  the pairs of a candidate in the grant stage that is not stale. While it holds such a word for a candidate that
-  is not refused as shifting, it also marks the record in stage 12 that uses the word's pair. That mark is a
-  register input, like the decode's, and has no path into the grant.
+  the pairs of a candidate in the grant stage that is neither stale nor refused as shifting. While it holds such
+  a word, it also marks the record in stage 12 that uses the word's pair. That mark is a register input, like
+  the decode's, and has no path into the grant.
 
 Issue
 ~~~~~
@@ -227,9 +227,7 @@ One issue slot a cycle is given, in this order of priority:
 
 #. the second pass of the previous issue (``LANES`` below 4),
 #. a walker pass, if the walker asks and the previous cycle was not reserved,
-#. nothing, if the strategy book asks for a free macro cycle, HALT is set, or the head word of ``leg_rx`` was held
-   in the previous cycle on an unlocked pair of the candidate in the grant stage and that candidate was refused
-   as shifting (the stop is registered, so it begins one cycle after the hold),
+#. nothing, if the strategy book asks for a free macro cycle or HALT is set,
 #. a pick from the reserved set (pending, valid, not busy, reserve set), if that set was not empty one cycle
    earlier and the previous cycle was not reserved,
 #. a pick from the plain set (pending, valid, not busy, reserve clear).
@@ -711,11 +709,10 @@ The models found three faults in the rules as first written, each now part of th
 - With eleven or more one-pass candidates on one pair refused and reissued, one of them stands in the grant stage
   in every cycle, since a refused candidate is picked again 11 cycles after its last pick, and ``leg_rx`` holds
   an update on that pair for good. After a word with last = 0, this is a livelock, because the word that would
-  clear the shift flag is the one held. Issue therefore picks nothing in the cycle after one in which the head
-  word of ``leg_rx`` is held for a candidate in the grant stage that is refused as shifting. The stop is
-  registered, so the word is decided within 10 cycles. When the candidate in the grant stage is not refused as
-  shifting, the held word marks the candidate one stage behind stale instead, so the word is decided in the next
-  cycle and issue goes on (*Leg matcher interface*, section Leg update word).
+  clear the shift flag is the one held. A candidate in the grant stage that is stale or refused as shifting
+  therefore holds no word, and a word held for one that is neither marks the candidate one stage behind stale,
+  so the word is decided in the next cycle and issue goes on (*Leg matcher interface*, section Leg update
+  word).
 
 The models leave out, to finish each run within five minutes:
 
@@ -724,10 +721,10 @@ The models leave out, to finish each run within five minutes:
   slot, reject reasons, the series map, AXI, HALT and the counters,
 - in the pipeline model, all values (it tracks which addresses are written and when), headroom, walks of more
   than two steps, queues deeper than two entries, more than two leg words after reset, the series map, two-pass
-  candidates, HALT and reset,
-- in the pipeline model, the stale mark of a word held for the grant stage on the candidate one stage behind. The
-  model stops issue after every such hold, which the design does only for a candidate refused as shifting, so
-  ``pipeline_spin`` and ``pipeline_spin_no_RX`` check that case.
+  candidates, HALT and reset. It holds a word for the grant-stage candidate, and marks the candidate one stage
+  behind, as the design does, but judges the shift flag at the grant, which for a candidate that is not stale
+  equals the design's flag from the lookup; ``pipeline_spin`` checks the shift case and ``pipeline_spin_no_RX``
+  holds the word for every candidate on the pair without a mark.
 
 The pipeline model's bounds (a step under 9 cycles, a queue head waiting under 7, a leg word held under 28) hold
 for its reduced sizes only. The design's bounds are derived in `Leg-book writes`_ and `The walk`_.
@@ -748,7 +745,8 @@ reports of the same walk filter them.
 run                          covers
 ===========================  =============================================================================
 ``test=workload``            throughput and latency figures, activity for power, no fill in a set that must
-                             not fill, throughput with updates on a pair that every candidate reads (M4),
+                             not fill, throughput with updates on a pair that every candidate reads, one word
+                             or two a change (M4),
                              the cycles with no pick for entries, removing cancels and a quantity write
                              behind a full buffer (M5)
 ``test=reset_core``          four core resets at both ``clk`` phases of an ``axi_clk`` period with every
@@ -793,13 +791,16 @@ identity of *Leg matcher interface*, section Counters.
 
 The workload run gives the activity for power and prints two figures:
 
-- ``FIGURE evals_per_kcycle N``, the lower rate of two phases. The first is 4,000 cycles of leg updates on 224
+- ``FIGURE evals_per_kcycle N``, the lowest rate of three phases. The first is 4,000 cycles of leg updates on 224
   strategies of 1 to ``LANES`` legs, whose limits stand 4,000 to 6,000 ticks away, so that none fills. Its rate
   is 1,000 times the increase of EVALUATIONS over the phase, divided by the cycles from the first update's
   handshake to the counter's sampling cycle less the latency of 13 cycles to the first evaluation. The second
   keeps 200 strategies of ``LANES`` legs that never pass pending with an update every 150 cycles on the ask of
   series 0, which every one of them reads. Its rate is 1,000 times the increase of EVALUATIONS between two
-  counter reads, divided by the cycles between their sampling cycles. The goal is at least 950.
+  counter reads, divided by the cycles between their sampling cycles. The third is the second with each change
+  sent as two words, a level-2 update with last = 0 and, 20 cycles later, a level-3 update with last = 1, so
+  that the strategies are refused as shifting between the two, and each such refusal counts as an evaluation.
+  The goal is at least 950.
 - The same run counts the cycles with no pick, as the cycles of a window less its evaluations and displaced
   candidates, while 40 entries, 40 removing cancels or two one-step walks granted a cycle apart meet a stream of
   one evaluation a cycle. It fails above 44 cycles for 40 entries or cancels, and above one for the walks.

@@ -5,7 +5,8 @@ const
   FIX_C4 : true;              -- SHIFTING refusal
   FIX_C5 : true;              -- walker commits mark candidates stale
   FIX_LAND : true;            -- a write that has waited LAND_FORCE cycles is forced
-  FIX_RX : true;              -- issue holds while leg_rx waits for the grant stage
+  FIX_RX : true;              -- no word held for a stale or shifting grant-stage candidate; a held word marks
+                              -- the candidate one stage behind stale
 
   -- ENVIRONMENT
   ENTRIES : false;            -- slot B is entered again after a cancel
@@ -167,14 +168,16 @@ begin
          end end end;
 end;
 
-function held_by_grant() : boolean;
+-- The grant-stage candidate's stale and shift state as registered at the start of the cycle
+function held_by_grant(grant_open : boolean) : boolean;
 begin
-  return leg_rx_count > 0 & is_strategy(stage[GRANT].kind) & uses(stage[GRANT].kind, leg_rx[0].pair);
+  return leg_rx_count > 0 & is_strategy(stage[GRANT].kind) & uses(stage[GRANT].kind, leg_rx[0].pair)
+         & (grant_open | !FIX_RX);
 end;
 
-function leg_rx_held() : boolean;
+function leg_rx_held(grant_open : boolean) : boolean;
 begin
-  return lock[leg_rx[0].pair] | held_by_grant();
+  return lock[leg_rx[0].pair] | held_by_grant(grant_open);
 end;
 
 function eligible(k : kind_t) : boolean;
@@ -258,6 +261,7 @@ var
   arriving_valid : boolean;
   write_head : boolean;
   rx_waits_for_grant : boolean;
+  grant_open : boolean;       -- grant-stage candidate neither stale nor shifting
   w : walk_t;
   row : 0..2;
 begin
@@ -270,6 +274,7 @@ begin
   -- GRANT STAGE (cycle 12)
   c := stage[GRANT];
   k := c.kind;
+  grant_open := is_strategy(k) & !c.stale & !(FIX_C4 & exists q : pair_t do uses(k, q) & shift[q] end);
   if is_strategy(k) then
     refused := true;
     if c.displaced then
@@ -351,9 +356,15 @@ begin
   end;
 
   -- DECODE (cycle 1)
-  rx_waits_for_grant := leg_rx_count > 0 & !lock[leg_rx[0].pair] & held_by_grant();
+  rx_waits_for_grant := leg_rx_count > 0 & !lock[leg_rx[0].pair] & held_by_grant(grant_open);
+  if FIX_RX & rx_waits_for_grant then
+    -- the held word marks the candidate one stage behind, as its decode would one cycle later
+    if is_strategy(stage[GRANT-1].kind) & uses(stage[GRANT-1].kind, leg_rx[0].pair) then
+      stage[GRANT-1].stale := true;
+    end;
+  end;
   if leg_rx_count > 0 & !bus_taken then
-    if !leg_rx_held() then
+    if !leg_rx_held(grant_open) then
       p := leg_rx[0].pair;
       put_on_bus(p, leg_rx[0].level, false);
       non_empty[p][leg_rx[0].level] := true;
@@ -472,7 +483,6 @@ begin
     c.kind := WALKER_READ;
     walker[0].leg := 1;
   elsif FIX_C3 & remaining_buffer & walker_count > 0 & walker[0].phase = REMAIN then
-  elsif FIX_RX & rx_waits_for_grant then
   elsif pick = SPINNER then
     if spinners_pending > 0 then
       spinners_pending := spinners_pending - 1;
