@@ -20,6 +20,13 @@ read_sdc $::env(LEG_MATCHER_CONSTRAINTS)/leg_matcher_views.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+# The integration notes promise hold at every input with a minimum input delay of 0 and no port driver, which is
+# what these constraints time, so a view with a hold miss is not written.
+set hold_slack [worst_slack -min]
+if {$hold_slack < 0} {
+    puts [format "VIEW HOLD FAIL: %.2f ps at %s without a port driver" $hold_slack $corner]
+    exit 1
+}
 
 # MEAN CLOCK ARRIVAL
 # The constraints step writes the port budgets as numbers from this corner's mean arrival of each clock.

@@ -27,6 +27,7 @@ export POST_PLACE_REPAIR = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
 # The chip's timing views carry no port driver, and an input that meets hold only with it would leave them a hold
-# requirement above the neighbour's budget. Input hold is therefore repaired without the driver on the tree, at
-# the flow's hold margin.
-export INPUT_HOLD_MARGIN = 8
+# requirement above the neighbour's budget. Input hold is therefore repaired without the driver on the tree.
+# Routing took 5.1 and 8.9 ps of the estimate back on these ports in two layouts at a margin of 8 ps, so the
+# margin is 14 ps.
+export INPUT_HOLD_MARGIN = 14
