@@ -15,7 +15,8 @@ three are full layouts from the current RTL on the updated kit (section Hand-off
 their views into ``build/leg_matcher_eco2/handoff/``, ``build/leg_matcher_4lane_eco/handoff/`` and
 ``build/leg_matcher_4lane_1g/handoff/``, building the layouts first if needed. None of them is committed. The views
 of releases 1.0.1, 1.1 and 1.3, which came from ECO builds, are made at commit dcf2be9 only. Release 1.4 (commit
-9a91a72) signed off the three hand-off builds on a fresh clone (runs/release.rst, section Release 1.4). The file
+9a91a72) signed off the hand-off builds of the previous RTL on a fresh clone (runs/release.rst, section Release
+1.4); the current builds were signed off in runs HS8, HS9 and GS5 (runs/shift_hold.rst). The file
 names below are the block's. The derivative's and the grade's start with ``leg_matcher_4lane``.
 
 =====================================  ============================================================================
@@ -105,13 +106,13 @@ as measured in each corner's view session (``build/<level>/handoff/arrival/slow.
 ===========================  =========================  =============================
 build                        ``clk`` SS / TT / FF (ps)  ``axi_clk`` SS / TT / FF (ps)
 ===========================  =========================  =============================
-``leg_matcher_eco2``         393.68 / 297.60 / 242.08   418.04 / 308.53 / 243.70
-``leg_matcher_4lane_eco``    356.30 / 266.71 / 215.10   366.08 / 270.29 / 213.89
-``leg_matcher_4lane_1g``     352.51 / 263.24 / 212.44   340.33 / 251.36 / 199.10
+``leg_matcher_eco2``         367.96 / 273.90 / 219.67   393.60 / 290.52 / 229.77
+``leg_matcher_4lane_eco``    346.16 / 261.93 / 213.62   340.40 / 251.35 / 199.00
+``leg_matcher_4lane_1g``     364.00 / 271.24 / 217.91   370.99 / 273.99 / 216.71
 ===========================  =========================  =============================
 
-On the block a leg input thus has 843.68 ps (450 + 393.68) as its maximum input delay and 242.08 ps as its
-minimum, and a fill output 166.32 ps (560 - 393.68) as its maximum output delay and -242.08 ps as its minimum.
+On the block a leg input thus has 817.96 ps (450 + 367.96) as its maximum input delay and 219.67 ps as its
+minimum, and a fill output 192.04 ps (560 - 367.96) as its maximum output delay and -219.67 ps as its minimum.
 
 Clocks
 ------
@@ -206,8 +207,8 @@ Power
   own straps would need a share of the 3%, and the block's grid would then have to be checked against the rest.
 - Each SRAM counts 3.05 mW, so the 8 macros of ``LANES = 2`` count 24.4 mW. The grid was sized against a
   vectorless estimate of 122 mW for the placed design at ``LANES = 4``, well above the 50 mW of the plan.
-- Sign-off run HS6 measured 43.2 mW for the block's hand-off layout with the workload's activity, 24.4 mW of it in
-  the SRAMs, and a static drop of 1.78% (12.5 mV) on the worse rail. The SRAMs' share of both rests on their
+- Sign-off run HS8 measured 43.4 mW for the block's hand-off layout with the workload's activity, 24.4 mW of it in
+  the SRAMs, and a static drop of 1.79% (12.5 mV) on the worse rail. The SRAMs' share of both rests on their
   typical Liberty and the 0.5 mW that the limits add, so it is an estimate.
 
 Estimates and limits of these notes
@@ -283,8 +284,8 @@ The derivative's supply pins are its M9 straps, 7 of VDD and 8 of VSS, 1.8 um wi
 at the block's x positions (VDD from 37.08 um and VSS from 12.08 um). Its drop is computed with feed points on each
 strap at y = 19 and 69 um, as for the block, and holds only for bumps at about those points. The die is 9.7 um
 taller than the block's, so the upper bump row lies 29 um below its north edge. It too takes the whole limit of
-3%. With the workload's activity its hand-off layout draws 58.4 mW, 36.6 mW of it in the 12 SRAMs, and the
-static drop is 1.94% (13.6 mV) on the worse rail (sign-off run HS7, an estimate for the SRAMs' share).
+3%. With the workload's activity its hand-off layout draws 58.8 mW, 36.6 mW of it in the 12 SRAMs, and the
+static drop is 1.95% (13.6 mV) on the worse rail (sign-off run HS9, an estimate for the SRAMs' share).
 
 1.0 GHz grade
 -------------
@@ -329,7 +330,7 @@ Power
 The grade's supply pins, grid and feed points are the derivative's, and it too takes the whole limit of 3%. At
 1.0 GHz each SRAM counts 3.32 mW (2.82 mW from its Liberty and the 0.5 mW that the limits add), 39.8 mW for the
 12. With the workload's activity the grade's hand-off layout draws 64.4 mW, 39.9 mW of it in the SRAMs, and the
-static drop is 2.28% (15.9 mV) on the worse rail, under the 3% limit (sign-off run GS4). The SRAMs' share is an
+static drop is 2.13% (14.9 mV) on the worse rail, under the 3% limit (sign-off run GS5). The SRAMs' share is an
 estimate.
 
 Hand-off layouts
@@ -345,6 +346,7 @@ level under the name it already uses.
 - The derivative and the grade keep the derivative's plan (section Four-lane derivative).
 - The block's input hold is repaired without the port driver once the clock tree stands, before routing, because
   the views carry no driver. Its inputs therefore meet hold with a minimum input delay of 0 and no port driver.
+- The view step stops when a view session of any build reads a hold miss without the port driver.
 
 The sessions that write the views time the functional mode without a port driver, with the clock uncertainty of
 the constraints. They read these worst slacks (lines ``worst slack max`` and ``worst slack min`` of
@@ -353,7 +355,7 @@ the constraints. They read these worst slacks (lines ``worst slack max`` and ``w
 ===========================  ======================  ======================  ======================
 build                        SS setup / hold (ps)    TT setup / hold (ps)    FF setup / hold (ps)
 ===========================  ======================  ======================  ======================
-``leg_matcher_eco2``         +35.10 / +10.87         +203.50 / +5.72         +265.37 / +2.96
-``leg_matcher_4lane_eco``    +47.43 / +20.12         +219.68 / +8.94         +284.14 / +6.41
-``leg_matcher_4lane_1g``     +30.38 / +17.75         +137.85 / +10.78        +192.46 / +8.26
+``leg_matcher_eco2``         +62.11 / +15.40         +230.53 / +7.03         +305.30 / +2.20
+``leg_matcher_4lane_eco``    +61.83 / +12.55         +223.54 / +6.41         +273.93 / +4.18
+``leg_matcher_4lane_1g``     +18.86 / +17.43         +170.74 / +9.13         +211.47 / +2.04
 ===========================  ======================  ======================  ======================

@@ -825,14 +825,13 @@ draw                   all modules  control logic  survivors
 default                30 of 30     17 of 20       lane 0 gate enable, reset of C, bit 26 of CYCLE
 ``--seed 2``           28 of 30     19 of 20       commit tag of a queue entry, one bit of the release decode,
                                                    RRESP after a write
-derivative, default    29 of 30     18 of 20       reserve bit of slot 137 in the plain-set mask, a reserved
-                                                   pick not counted as a reserved cycle, lane 0 gate enable
+derivative, default    29 of 30     19 of 20       reserve bit of slot 137 in the plain-set mask, lane 0 gate
+                                                   enable
 =====================  ===========  =============  =========================================================
 
 All draws meet the bars of 26 of 30 and 14 of 20. The derivative's draw is that of its own configuration, on the
 same bench at ``LANES = 4``. Its first survivor needs slot 137 displaced and then displaced again. Its second
-lets two reserved cycles follow each other, which delays a forced write by one cycle that the bench does not
-measure. Its third is the lane 0 gate enable of the default draw, in another lane count.
+is the lane 0 gate enable of the default draw, in another lane count.
 
 The second draw's mutant that loads the remaining-quantity buffer's quantity in every cycle (``strategy_book``) is
 caught by ``test=lock_races``. A write waiting in the buffer then takes the quantity of the next walk's write. The

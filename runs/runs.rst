@@ -99,6 +99,12 @@ GS4    4       whole        +32.9      0         +9.2      n/a       0         7
 HR3    2       release      +43.1      0         +8.4      n/a       0         68.0k  15,334       `release`_
 HR4    4       release      +60.4      0         +9.1      n/a       0         74.4k  19,055       `release`_
 GR4    4       release      +32.9      0         +9.2      n/a       0         75.1k  19,115       `release`_
+HL6    2       final        +62.1      0         +7.4      89        0         68.4k  15,349       `shift_hold`_
+HL7    4       final        +61.8      0         +10.1     2         0         74.9k  19,083       `shift_hold`_
+HL8    4       final        +18.9      0         +7.3      4         0         75.2k  19,127       `shift_hold`_
+HS8    2       whole        +72.7      0         +7.9      n/a       0         68.4k  15,349       `shift_hold`_
+HS9    4       whole        +80.6      0         +7.4      n/a       0         74.9k  19,083       `shift_hold`_
+GS5    4       whole        +20.1      0         +5.3      n/a       0         75.2k  19,127       `shift_hold`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -125,6 +131,10 @@ derivative at 1,111 ps, HL4 and HL5 the grade at 1,000 ps (HL5 with one ``axi_cl
 HS7 and GS4 are the whole command with ``--record`` in the working checkout on HL2, HL3 and HL5, and HR3, HR4
 and GR4 release 1.4's release runs on a fresh clone of commit 9a91a72.
 
+(6) HL6 to HL8 are the block, the derivative and the grade laid out from the RTL of commit 99cb824, which holds no
+leg update for a candidate refused as shifting, with the block's input hold repaired at a 14 ps margin; HS8, HS9
+and GS5 are the whole command with ``--record`` in the working checkout on them.
+
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst
 .. _two_lanes: two_lanes.rst
@@ -138,3 +148,4 @@ and GR4 release 1.4's release runs on a fresh clone of commit 9a91a72.
 .. _grade_layout: grade_layout.rst
 .. _handoff_eco: handoff_eco.rst
 .. _handoff_layout: handoff_layout.rst
+.. _shift_hold: shift_hold.rst

@@ -31,38 +31,38 @@ leg_matcher_4lane,setup_slack_ns,0.053057
 leg_matcher_4lane,synth_cells,74633
 leg_matcher_4lane,timed_endpoints,65366
 leg_matcher_4lane,wire_length_um,626901
-leg_matcher_4lane_1g,bench_cycles,45582
+leg_matcher_4lane_1g,bench_cycles,50806
 leg_matcher_4lane_1g,bench_evals_per_kcycle,983
 leg_matcher_4lane_1g,bench_grant_latency_cycles,13
-leg_matcher_4lane_1g,cell_area_um2,12634.9
+leg_matcher_4lane_1g,cell_area_um2,12647.8
 leg_matcher_4lane_1g,core_area_um2,36748.9
 leg_matcher_4lane_1g,die_area_um2,37788.7
 leg_matcher_4lane_1g,excepted_endpoints,8
 leg_matcher_4lane_1g,exceptions,6
-leg_matcher_4lane_1g,hold_slack_ns,0.009168
+leg_matcher_4lane_1g,hold_slack_ns,0.005307
 leg_matcher_4lane_1g,max_delays_ns,1
 leg_matcher_4lane_1g,period_ns,1
-leg_matcher_4lane_1g,power_mw,64.4311
-leg_matcher_4lane_1g,setup_slack_ns,0.032945
-leg_matcher_4lane_1g,synth_cells,75145
-leg_matcher_4lane_1g,timed_endpoints,65366
-leg_matcher_4lane_1g,wire_length_um,639584
-leg_matcher_4lane_eco,bench_cycles,45582
+leg_matcher_4lane_1g,power_mw,64.4141
+leg_matcher_4lane_1g,setup_slack_ns,0.020098
+leg_matcher_4lane_1g,synth_cells,75165
+leg_matcher_4lane_1g,timed_endpoints,65362
+leg_matcher_4lane_1g,wire_length_um,639645
+leg_matcher_4lane_eco,bench_cycles,50806
 leg_matcher_4lane_eco,bench_evals_per_kcycle,983
 leg_matcher_4lane_eco,bench_grant_latency_cycles,13
-leg_matcher_4lane_eco,cell_area_um2,12553.1
+leg_matcher_4lane_eco,cell_area_um2,12550.9
 leg_matcher_4lane_eco,core_area_um2,36748.9
 leg_matcher_4lane_eco,die_area_um2,37788.7
 leg_matcher_4lane_eco,excepted_endpoints,8
 leg_matcher_4lane_eco,exceptions,6
-leg_matcher_4lane_eco,hold_slack_ns,0.009051
+leg_matcher_4lane_eco,hold_slack_ns,0.007371
 leg_matcher_4lane_eco,max_delays_ns,1.111
 leg_matcher_4lane_eco,period_ns,1.111
-leg_matcher_4lane_eco,power_mw,58.3726
-leg_matcher_4lane_eco,setup_slack_ns,0.060381
-leg_matcher_4lane_eco,synth_cells,74427
-leg_matcher_4lane_eco,timed_endpoints,65366
-leg_matcher_4lane_eco,wire_length_um,632895
+leg_matcher_4lane_eco,power_mw,58.7741
+leg_matcher_4lane_eco,setup_slack_ns,0.080611
+leg_matcher_4lane_eco,synth_cells,74932
+leg_matcher_4lane_eco,timed_endpoints,65362
+leg_matcher_4lane_eco,wire_length_um,632009
 leg_matcher_eco,bench_cycles,12788
 leg_matcher_eco,bench_evals_per_kcycle,970
 leg_matcher_eco,bench_grant_latency_cycles,14
@@ -79,19 +79,19 @@ leg_matcher_eco,setup_slack_ns,0.059288
 leg_matcher_eco,synth_cells,68132
 leg_matcher_eco,timed_endpoints,57956
 leg_matcher_eco,wire_length_um,566992
-leg_matcher_eco2,bench_cycles,43028
+leg_matcher_eco2,bench_cycles,48252
 leg_matcher_eco2,bench_evals_per_kcycle,975
 leg_matcher_eco2,bench_grant_latency_cycles,14
-leg_matcher_eco2,cell_area_um2,11244.5
+leg_matcher_eco2,cell_area_um2,11019
 leg_matcher_eco2,core_area_um2,29627
 leg_matcher_eco2,die_area_um2,30560.7
 leg_matcher_eco2,excepted_endpoints,8
 leg_matcher_eco2,exceptions,6
-leg_matcher_eco2,hold_slack_ns,0.008387
+leg_matcher_eco2,hold_slack_ns,0.007878
 leg_matcher_eco2,max_delays_ns,1.111
 leg_matcher_eco2,period_ns,1.111
-leg_matcher_eco2,power_mw,43.2439
-leg_matcher_eco2,setup_slack_ns,0.043115
-leg_matcher_eco2,synth_cells,68027
-leg_matcher_eco2,timed_endpoints,57956
-leg_matcher_eco2,wire_length_um,568612
+leg_matcher_eco2,power_mw,43.3943
+leg_matcher_eco2,setup_slack_ns,0.072681
+leg_matcher_eco2,synth_cells,68446
+leg_matcher_eco2,timed_endpoints,57952
+leg_matcher_eco2,wire_length_um,569109
