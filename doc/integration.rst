@@ -14,9 +14,8 @@ Chip integration takes one build for each level: ``leg_matcher_eco2`` for this b
 three are full layouts from the current RTL on the updated kit (section Hand-off layouts). ``make handoff`` writes
 their views into ``build/leg_matcher_eco2/handoff/``, ``build/leg_matcher_4lane_eco/handoff/`` and
 ``build/leg_matcher_4lane_1g/handoff/``, building the layouts first if needed. None of them is committed. The views
-of releases 1.0.1, 1.1 and 1.3, which came from ECO builds, are made at commit dcf2be9 only. Release 1.4 (commit
-9a91a72) signed off the hand-off builds of the previous RTL on a fresh clone (runs/release.rst, section Release
-1.4); the current builds were signed off in runs HS8, HS9 and GS5 (runs/shift_hold.rst). The file
+of releases 1.0.1, 1.1 and 1.3, which came from ECO builds, are made at commit dcf2be9 only. Release 1.5 (commit
+be240e1) signed off the three hand-off builds on a fresh clone (runs/release.rst, section Release 1.5). The file
 names below are the block's. The derivative's and the grade's start with ``leg_matcher_4lane``.
 
 =====================================  ============================================================================

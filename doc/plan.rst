@@ -688,13 +688,13 @@ among the test cases and becomes a testbench case.
 ==================  ==========================================================  =========  =====
 run                 configuration                                               states     time
 ==================  ==========================================================  =========  =====
-``messages``        message model, counts modulo 3                              4,047,220  35 s
+``messages``        message model, counts modulo 3                              4,047,220  36 s
 ``messages_wide``   message model, counts modulo 4                              6,431,296  63 s
-``pipeline``        pipeline model, full environment, one refused strategy      1,907,959  17 s
-``pipeline_spin``   pipeline model, ten refused strategies on one pair          5,238,494  35 s
+``pipeline``        pipeline model, full environment, one refused strategy      2,009,755  23 s
+``pipeline_spin``   pipeline model, ten refused strategies on one pair          5,605,946  48 s
 ==================  ==========================================================  =========  =====
 
-Each of these found no error, and ``make model`` takes about 2 min 45 s. The fault runs stopped on the expected
+Each of these found no error; the times are those of one ``make model`` beside a layout run. The fault runs stopped on the expected
 property with each of R1, C3, C4, C5 and C6 and each rule below turned off.
 
 The models found three faults in the rules as first written, each now part of the specification:

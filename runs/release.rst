@@ -542,3 +542,41 @@ One more DRC draw of each layout ran in the working checkout beside the release 
 signoff/CONFIG.toml -j 4 --only drc --seed 2`` with its own ``--out``, at the lowest priority: the block on 63 of
 its 315 windows and the derivative and the grade on 78 of 390 each, all with no violation (47,000, 109,016 and
 107,762 stock markers not judged).
+
+Release 1.5
+-----------
+
+Release 1.5 hands off the three layouts made from the RTL of commit 99cb824, which holds no leg update for a
+candidate refused as shifting (runs/shift_hold.rst): ``leg_matcher_eco2``, ``leg_matcher_4lane_eco`` and
+``leg_matcher_4lane_1g``. Their record runs HS8, HS9 and GS5 were made in the working checkout, and the record was
+committed in commit be240e1. The release run used a fresh clone of commit be240e1 with an empty build folder. make
+built the three layouts and their views at eight flow threads in 8 minutes 48 seconds, and ``make signoff
+SIGNOFF_FLAGS=--release`` then ran the command on each configuration at eight workers, one at a time, with the own
+checks beside them, 81 minutes 39 seconds in all.
+
+Compared with the working checkout's files, which HS8, HS9 and GS5 judged: the final DEF, final netlist and flow
+extraction of all three layouts are equal by md5, and so is every hand-off view (Liberty and SPEF at three
+corners, LEF, netlist, both modes' constraints), 39 files. The GDS files differ only in the header dates, by a
+record-by-record compare that skips the dates of the library and structure headers (12,119,825, 13,385,524 and
+13,511,926 records); the compare was seen to fail on a copy of the block's GDS with one byte flipped. The compare
+was ad hoc and is not committed.
+
+- HR5 (``leg_matcher_eco2``): SIGNOFF PASS, 28 checks passed, goals and the record (18 of 18) among them, about
+  26 minutes.
+- HR6 (``leg_matcher_4lane_eco``): SIGNOFF PASS, 28 passed, goals and the record (18 of 18) among them, about
+  26 minutes.
+- GR5 (``leg_matcher_4lane_1g``): SIGNOFF PASS, 28 passed, goals and the record (18 of 18) among them, about
+  29 minutes.
+- The own checks and self-tests of the three layouts passed, 36 of 36.
+
+The lock check was not applicable in the clone, which has no locked limits beside it; in the working checkout
+``signoff lock`` gives LOCK PASS, and HS8, HS9 and GS5 passed it. Every recorded figure equals the committed
+record, and the clone's runs/signoff.csv was left unchanged. Excerpt::
+
+    SIGNOFF PASS leg_matcher_eco2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leg_matcher_4lane_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leg_matcher_4lane_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    checks: 36 passed, 0 failed
+    sign-off commands: exit 0; own checks: exit 0
+
+The seed-2 DRC draws of the same layouts are in runs/shift_hold.rst.

@@ -105,6 +105,9 @@ HL8    4       final        +18.9      0         +7.3      4         0         7
 HS8    2       whole        +72.7      0         +7.9      n/a       0         68.4k  15,349       `shift_hold`_
 HS9    4       whole        +80.6      0         +7.4      n/a       0         74.9k  19,083       `shift_hold`_
 GS5    4       whole        +20.1      0         +5.3      n/a       0         75.2k  19,127       `shift_hold`_
+HR5    2       release      +72.7      0         +7.9      n/a       0         68.4k  15,349       `release`_
+HR6    4       release      +80.6      0         +7.4      n/a       0         74.9k  19,083       `release`_
+GR5    4       release      +20.1      0         +5.3      n/a       0         75.2k  19,127       `release`_
 =====  ======  ===========  =========  ========  ========  ========  ========  =====  ===========  ==========================
 
 (1) R1's overflow is that of a trial global route at a 0.5 layer adjustment, which overstates; the flow's own
@@ -133,7 +136,8 @@ and GR4 release 1.4's release runs on a fresh clone of commit 9a91a72.
 
 (6) HL6 to HL8 are the block, the derivative and the grade laid out from the RTL of commit 99cb824, which holds no
 leg update for a candidate refused as shifting, with the block's input hold repaired at a 14 ps margin; HS8, HS9
-and GS5 are the whole command with ``--record`` in the working checkout on them.
+and GS5 are the whole command with ``--record`` in the working checkout on them, and HR5, HR6 and GR5 release
+1.5's release runs on a fresh clone of commit be240e1.
 
 .. _first_placement: first_placement.rst
 .. _grid_drop: grid_drop.rst

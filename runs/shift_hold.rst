@@ -142,3 +142,8 @@ floorplan, SLVT share (2.92%, 5.08%, 8.95%), banned instances (none), scan shift
 estimate, with the scan, reset and clock-report self-tests. The own static drop target reports the placed design
 at a vectorless activity and judges nothing: 2.97% on VDD for the block, 2.57% for the derivative and 3.47% for
 the grade.
+
+One more DRC draw of each layout ran in the working checkout, ``signoff run signoff/CONFIG.toml -j 4 --only
+lock,drc --seed 2`` with its own ``--out``, one after another beside the release clone's build and its first
+release run: the block on 63 of its 315 windows and the derivative and the grade on 78 of 390 each, all with
+no violation (48,055, 108,978 and 108,349 stock markers not judged). Not run: the deck's other window draws.

@@ -28,9 +28,11 @@ runs/leg_matcher_4lane_1g_handoff_routed.png (`make flow-image-block DERIVATIVE_
 
 The three hand-off columns come from runs HS8, HS9 and GS5, the whole sign-off of each configuration with
 `--record` in the working checkout, on the layouts that make builds from commit 2494297 (runs HL6, HL7 and HL8),
-and from the own checks of the same layouts (runs/shift_hold.rst). All three gave SIGNOFF PASS, goals included.
-The frozen build's column comes from run S9 of release 1.1 (runs/release.rst), on the RTL and kit of release 1.0;
-it is the build that met the targets on the kit as installed and is not handed off.
+and from the own checks of the same layouts (runs/shift_hold.rst). All three gave SIGNOFF PASS, goals included,
+and the release runs HR5, HR6 and GR5 on a fresh clone of commit be240e1 repeated every recorded figure against the
+record (runs/release.rst, section Release 1.5). The frozen build's column comes from run S9 of release 1.1
+(runs/release.rst), on the RTL and kit of release 1.0; it is the build that met the targets on the kit as installed
+and is not handed off.
 
 | target | limit | frozen build (S9) | block `leg_matcher_eco2` (HS8) | derivative `leg_matcher_4lane_eco` (HS9) | 1.0 GHz grade `leg_matcher_4lane_1g` (GS5) |
 | --- | --- | --- | --- | --- | --- |
@@ -57,10 +59,14 @@ strategies reads; and the same pair changed every 150 cycles by two words, the c
 first (runs/shift_hold.rst). The hold in the views is that of the sessions that write them, at
 FF with an ideal edge at each input, which the integration notes promise.
 
-The last release is 1.4, commit 9a91a72, whose hand-off layouts were made from the RTL of commit b1397ef
-(runs/release.rst, section Release 1.4). The hand-off layouts of this commit supersede them but have had no
-release run on a fresh clone yet. Releases 1.0.1, 1.1, 1.2 and 1.3 are commits 4b419d4, bbb05b6, 025420b and
-965b828; their runs and verdicts are in runs/release.rst.
+Release 1.5 is commit be240e1. On a fresh clone built by make from an empty build folder (9 minutes),
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS against the record for `leg_matcher_eco2` (HR5),
+`leg_matcher_4lane_eco` (HR6) and `leg_matcher_4lane_1g` (GR5), goals included, with the own checks and
+self-tests passing, 36 of 36, in 82 minutes. The clone's layouts, netlists, extractions and views are equal by
+md5 to those that HS8, HS9 and GS5 judged, and its GDS files record by record but for the header dates. The
+commits after be240e1 change only the run records and the documents. Release 1.5 supersedes release 1.4
+(commit 9a91a72), whose layouts were made from the RTL of commit b1397ef; releases 1.0.1, 1.1, 1.2, 1.3 and 1.4
+are commits 4b419d4, bbb05b6, 025420b, 965b828 and 9a91a72, and their runs and verdicts are in runs/release.rst.
 
 ## Repository
 
@@ -138,8 +144,9 @@ idle machine, with an empty home folder, CI passed, 16 of 16, in 10 minutes 17 s
   it refuses (doc/design_review.rst, M3 and M4).
 - The hand-off layouts are new layouts rather than ECOs, because the RTL changes since the freeze reach the issue,
   hold and stale logic, which no in-place swap can carry. The block keeps its frozen outline, pins, macro
-  placement and grid; the derivative keeps its plan and grid. Both are laid out under the SRAM derates derived from the kit's flops
-  (1.591 late, 0.668 early, 1.050 on hold checks, runs/macro_paths.rst) and repair setup on the legal placement
+  placement and grid; the derivative keeps its plan and grid. Both are laid out under the SRAM derates derived
+  from the kit's flops (1.591 late, 0.668 early, 1.050 on hold checks, runs/macro_paths.rst) and repair setup on
+  the legal placement
   before the clock tree, which the grade needed on the same SRAM read paths (runs/handoff_layout.rst).
 - The block meets hold at its inputs with a minimum input delay of 0 and no port driver, so that its views need
   no minimum arrival from the chip (runs/handoff_timing.rst). The block's hand-off layout repairs input hold
@@ -169,7 +176,8 @@ placement and grid are those fixed at RTL freeze, made by the same scripts; `leg
 
 ## Open
 
-- The record runs HS8, HS9 and GS5 were made in the working checkout, not on a clean clone.
+- Release 1.5's record runs were made in the working checkout and its release runs on one fresh clone, so no
+  record run was made on a clean clone; the clone's files are equal to those that the record runs judged.
 - The grade's flow global route ends 4 edges over the adjusted capacity (HL8), with free tracks on each, and
   detailed routing has no violation. Three placer settings and a synthesis margin were tried on the grade's first
   layouts (runs/grade_layout.rst), and none was tried on HL5 or HL8. The block's ends 89 edges over and the
@@ -191,8 +199,8 @@ placement and grid are those fixed at RTL freeze, made by the same scripts; `leg
   Surviving mutants). The block's draw with seed 2 caught 28 of 30 and 19 of 20: 1, 6 and 90 survive, and no test
   was written for 6, slot 136's bit of the release decode (plan, section Surviving mutants).
 - One compare point of sign-off's RTL check, `u_eval_sum.passed`, rests on random cycles, not a proof.
-- The DRC deck judges a fifth of the die's windows a draw; each hand-off layout had one draw, the default in its
-  whole sign-off (runs/shift_hold.rst), clean.
+- The DRC deck judges a fifth of the die's windows a draw; each hand-off layout had two draws (the default in its
+  whole sign-off and seed 2, runs/shift_hold.rst), all clean, which may overlap.
 - The derivative's routing margin is thin: its flow global route ends 2 edges over the adjusted capacity (HL7),
   and the tightest spot of its earlier layout HL3 was at 95% of what detailed routing can fill.
 - Sign-off's extraction grounds a coupling piece under 0.1 fF on one of its two nets only, so a per-net comparison
