@@ -147,3 +147,6 @@ One more DRC draw of each layout ran in the working checkout, ``signoff run sign
 lock,drc --seed 2`` with its own ``--out``, one after another beside the release clone's build and its first
 release run: the block on 63 of its 315 windows and the derivative and the grade on 78 of 390 each, all with
 no violation (48,055, 108,978 and 108,349 stock markers not judged). Not run: the deck's other window draws.
+
+CI (``.ci/run`` with an empty home on a clean clone of commit 53f2243, with no other run on the machine) passed,
+16 of 16, in 9 min 57 s.

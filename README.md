@@ -110,8 +110,8 @@ the build, CI and sign-off of this commit.
 
 `make test` makes the updated kit views, then runs the block's steps, the derivative's and the grade's in three
 lists side by side, with the sign-off command at four workers in each list. CI builds through placement; the
-routed layouts, their sign-off and the own checks run in `make signoff`. On a clean clone of commit aff5688 on an
-idle machine, with an empty home folder, CI passed, 16 of 16, in 10 minutes 17 seconds:
+routed layouts, their sign-off and the own checks run in `make signoff`. On a clean clone of commit 53f2243, with an empty home
+folder and no other run on the machine, CI passed, 16 of 16, in 9 minutes 57 seconds:
 
 | step | build | what it checks |
 | --- | --- | --- |
@@ -146,8 +146,8 @@ idle machine, with an empty home folder, CI passed, 16 of 16, in 10 minutes 17 s
   hold and stale logic, which no in-place swap can carry. The block keeps its frozen outline, pins, macro
   placement and grid; the derivative keeps its plan and grid. Both are laid out under the SRAM derates derived
   from the kit's flops (1.591 late, 0.668 early, 1.050 on hold checks, runs/macro_paths.rst) and repair setup on
-  the legal placement
-  before the clock tree, which the grade needed on the same SRAM read paths (runs/handoff_layout.rst).
+  the legal placement before the clock tree, which the grade needed on the same SRAM read paths
+  (runs/handoff_layout.rst).
 - The block meets hold at its inputs with a minimum input delay of 0 and no port driver, so that its views need
   no minimum arrival from the chip (runs/handoff_timing.rst). The block's hand-off layout repairs input hold
   without the driver on the tree to keep this, at a 14 ps margin, since routing takes up to 12 ps of the
