@@ -110,8 +110,8 @@ the build, CI and sign-off of this commit.
 
 `make test` makes the updated kit views, then runs the block's steps, the derivative's and the grade's in three
 lists side by side, with the sign-off command at four workers in each list. CI builds through placement; the
-routed layouts, their sign-off and the own checks run in `make signoff`. On a clean clone of commit 53f2243, with an empty home
-folder and no other run on the machine, CI passed, 16 of 16, in 9 minutes 57 seconds:
+routed layouts, their sign-off and the own checks run in `make signoff`. On a clean clone of commit 53f2243,
+with an empty home folder and no other run on the machine, CI passed, 16 of 16, in 9 minutes 57 seconds:
 
 | step | build | what it checks |
 | --- | --- | --- |
